@@ -1,0 +1,127 @@
+maluku-fsi design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the statement of
+work and the plan, and again later from the plan alone. Each finding below held for
+the plan as it then stood. The fix is in :doc:`plan` and :doc:`interface`, and the
+last column names the test or run that covers it. The state of each test is in
+``runs/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A crossing needs fiber samples n-1 and n, but in an 8-sample line sample
+       n-1 leaves 7 intervals (13 cycles) after n, and synchronizer jitter takes
+       more off, so a 14-cycle budget interpolates the wrong pair.
+     - high
+     - The six FIFOs pop together. The fiber line holds 8 samples ahead of a
+       two-sample interpolation register, so the pair stays 8 intervals (at least
+       14 cycles). The fraction pipeline takes 11 cycles.
+     - RTL assertion on the fraction queue, ``test=cadence`` with ramp data at
+       every cadence phase
+   * - R2
+     - RUN cleared at point 600 freezes the resampler, and after RUN is set again
+       stale samples and a new sweep complete the frozen sweep, which is then
+       published.
+     - high
+     - Clearing RUN drops and counts the pair being recorded and empties the
+       resampler. The front gate stays on until that is done and the clk_adc gate
+       has closed. Setting RUN flushes the FIFOs, and recording waits for the next
+       trigger.
+     - ``test=run_toggle``
+   * - R3
+     - With only short sweeps the trk gate never opens, so a drop counter behind
+       it never counts and the host reads 0.
+     - high
+     - Each counter sits in the region that detects its event and is read as a
+       static value.
+     - ``test=overload``
+   * - R4
+     - The first unwrap after reset reads a history word that nothing has written.
+     - high
+     - One history-valid bit per target in flops, cleared by reset and by a host
+       write. The first pair seeds both histories without unwrapping.
+     - ``test=first_sweep`` (random SRAM contents in Verilator)
+   * - R5
+     - With the trk region gated and results pending, ``rst_fab_n`` clears the fab
+       side only, and the stale write pointer then resends old entries. The same
+       holds for ``rst_adc_n`` with the front gated.
+     - high
+     - Foreign resets are synchronized and act as synchronous clears with the
+       region's gate held open. The result FIFO is emptied from the core side and
+       the ADC FIFOs are drained from the read side.
+     - ``test=reset_fab``, ``test=reset_adc``, ``test=reset_all``
+   * - R6
+     - A write in the first clk_fab cycle after ``rst_fab_n`` rises is answered and
+       lost behind a release synchronizer. After ``rst_core_n`` rises, ERROR lasts
+       for an unstated number of cycles.
+     - medium
+     - ``rst_fab_n`` is HRESETn, released synchronously by the SoC and timed as an
+       input. The specification states the ERROR window after ``rst_core_n``.
+     - ``test=reset_core``, ``test=reset_fab`` (an access in each of the first four
+       clk_fab cycles)
+   * - R7
+     - A sweep cut by ``rst_core_n`` was to be counted, but that reset clears the
+       counter.
+     - low
+     - Only sweeps cut by ``rst_adc_n`` are counted.
+     - ``test=reset_core``, ``test=reset_adc``
+   * - R8
+     - A clkbuf_16 stage every 400 um costs 0.33 to 0.36 ns at ss, so the trunk to
+       the east gates takes 1.7 ns, and the lane and trk regions reach about
+       3.6 ns of insertion.
+     - high
+     - Trunk stages about 1 mm apart on double-width met3, history SRAMs moved to
+       the middle of the east edge, every sink within 1.6 mm of its gate, 3.2 ns
+       planned.
+     - trunk timed alone at ss before the leaf trees, then the trunk report
+   * - R9
+     - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
+       routed cell at ss, so 220 pins fail the electrical check.
+     - medium
+     - Each such pin is driven by a register or strong buffer beside it. The SDC
+       sets its own limit and the Liberty figure is listed as a macro pin limit.
+     - ss transition report on the SRAM pins of the placed database
+   * - S1
+     - Laser A and B seeded separately from one target at 179 degrees, with 3
+       degrees of drift each way, store -178 and 176, and the average stays half a
+       turn off.
+     - high
+     - Laser B is seeded by unwrapping it against laser A's seed, from the same
+       pair.
+     - ``test=first_sweep`` (the straddling target of the case)
+   * - S2
+     - A foreign reset asserted asynchronously clears the bridge's request
+       synchronizer that feeds the trk enable, and ``rst_core_n`` changes
+       ``res_valid`` and the AHB response in mid-cycle.
+     - high
+     - Every foreign reset is synchronized on assertion and release and acts as a
+       synchronous clear. ``rst_fab_n`` never reaches the core side of the bridge.
+     - ``test=reset_all``, crossings check
+   * - S3
+     - A host write to a target while its pair is in the lanes mixes old and new
+       centres between lasers, or is overwritten by the tracker's centre update.
+     - high
+     - A written flag per target discards its results and updates until the next
+       pair starts.
+     - ``test=target_write``
+   * - S4
+     - ``rst_fab_n`` during a host write resets the bridge's held address and data
+       while the core side still uses them.
+     - high
+     - The held address, data and direction have no reset and change only at the
+       next launch. The fab-side toggle is not reset by ``rst_fab_n``.
+     - ``test=reset_fab``
+   * - S5
+     - Results flushed by ``rst_fab_n`` with the trk clock off cannot be counted.
+     - medium
+     - The fab-side pointer is left alone. In clk_core the synchronized reset
+       opens the trk gate, counts the occupancy and empties the FIFO.
+     - ``test=reset_fab``

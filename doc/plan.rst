@@ -1,0 +1,632 @@
+maluku-fsi specification
+========================
+
+maluku-fsi is the absolute-distance processor of a multi-target frequency-scanned
+interferometry chip. Two tunable lasers sweep in opposite directions. Each laser
+passes through a reference interferometer and two target fibers, and the chip's ADC
+receiver delivers the six resulting channels as 14-bit samples at 40 MS/s. The block
+resamples each fiber channel at the reference channel's zero crossings, correlates
+every buffered sweep against four zoom bins around each target's last peak,
+interpolates the peak, unwraps its phase against the target's history and averages
+laser A and laser B, which cancels sweep drift. Up to 32 targets (16 on each fiber)
+are reported on a 64-bit result stream, and a host programs and reads the block over
+AHB-Lite.
+
+The block is one flat level, ``maluku_fsi``, in sky130 (sky130_fd_sc_hd) with ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. It runs at 75 MHz. Ports and registers are
+specified in :doc:`interface`, and the review of this plan in :doc:`design_review`.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - adc_data bits
+     - signal
+   * - 0
+     - 13:0
+     - laser A reference
+   * - 1
+     - 27:14
+     - laser A fiber 1
+   * - 2
+     - 41:28
+     - laser A fiber 2
+   * - 3
+     - 55:42
+     - laser B reference
+   * - 4
+     - 69:56
+     - laser B fiber 1
+   * - 5
+     - 83:70
+     - laser B fiber 2
+
+Samples are 14-bit two's complement. The data path, in order:
+
+- ``adc_capture`` registers ``adc_data`` and ``adc_frame`` on clk_adc. A sample set
+  is written into the FIFOs in each clk_adc cycle in which the registered
+  ``adc_frame`` is high.
+- ``adc_fifo`` (six, one per channel, 8 entries of 14 bits, Gray pointers, two-flop
+  synchronizers) crosses each channel to clk_core. The read side pops all six in the
+  same cycle, and only when all six hold a sample.
+- ``dc_remove`` (six) subtracts a running mean from each channel.
+- ``resampler`` (two, one per laser) finds the reference channel's zero crossings and
+  interpolates the laser's two fiber channels at each crossing. ``sweep_control``
+  handles the trigger, the buffer sets and the drop counters.
+- ``sweep_buffer`` holds the eight sweep SRAMs, a ping and a pong for each fiber
+  channel.
+- ``lane_array`` holds ``LANES`` (6) ``zoom_lane`` units, which evaluate one zoom bin
+  each per pass over a buffered sweep.
+- ``tracker`` turns each target's eight bins into one result. ``phase_history`` holds
+  the two history SRAMs.
+- ``result_fifo`` crosses results to clk_fab. ``ahb_slave``, ``host_bridge``,
+  ``reg_file`` and ``target_table`` give the host its registers.
+
+Arithmetic
+----------
+
+Every figure below is bit-exact. The reference model (``model/``) computes the same
+figures in the same order, and the result stream must match it exactly. Shifts of
+signed values are arithmetic (floor), and ``wrap16(v)`` is ``v`` reduced to a signed
+16-bit value (two's complement, modulo 65,536).
+
+DC removal
+~~~~~~~~~~
+
+Each channel keeps a 25-bit signed accumulator ``acc``, cleared by reset. For each
+popped sample ``x`` (sign-extended from 14 bits)::
+
+    mean = acc >>> 10
+    y    = x - mean            (16-bit signed)
+    acc  = acc + y
+
+The output ``y`` always lies within -16,383 to +16,383. The accumulator is kept
+through RUN changes and sweeps and is cleared only by ``rst_core_n``.
+
+Zero crossings and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For laser L the resampler sees the DC-free sample sets ``(r[n], f1[n], f2[n])`` in
+pop order. A crossing lies between samples n-1 and n when the sign bits of
+``r[n-1]`` and ``r[n]`` differ. Its fraction and the two interpolated points are::
+
+    a    = |r[n-1]|
+    b    = |r[n]|
+    frac = min(255, floor(256 * a / (a + b)))            (8 bits)
+    p1   = f1[n-1] + (((f1[n] - f1[n-1]) * frac) >>> 8)
+    p2   = f2[n-1] + (((f2[n] - f2[n-1]) * frac) >>> 8)
+
+``a + b`` is never zero because the signs differ. ``p1`` and ``p2`` are 16-bit
+signed and always fit, since the fiber samples lie within +/-16,383.
+
+The sign history runs on every popped sample, whether a sweep is being recorded or
+not, so the first crossing of a sweep can lie between the last sample before the
+trigger and the first after it. ``r[n-1]`` is the last sample popped before ``r[n]``,
+even across a FIFO flush.
+
+The fraction comes from an 8-stage pipelined restoring divider, so the resampler
+accepts a sample in every cycle and never back-pressures the FIFOs. Each fiber
+channel has an 8-sample delay line ahead of a two-sample interpolation register.
+The crossing's flag travels in the delay line beside sample n, and its fraction
+waits in a 8-entry fraction queue. When sample n+8 is popped, the interpolation
+register holds ``f[n-1]`` and ``f[n]`` with the flag, the queue's head is taken and
+the two points are written.
+
+Resampler window
+~~~~~~~~~~~~~~~~
+
+At 75/40 any 8 sample intervals take at least 15 core cycles, and a FIFO
+synchronizer can take one of them off, so sample n+8 leaves the FIFO at least 14
+core cycles after sample n. The fraction of a crossing at n must therefore be in
+the queue within 14 cycles of ``r[n]`` leaving the FIFO. The pipeline takes 11
+cycles (pop register, DC removal, crossing and magnitudes, 8 divider stages), which
+leaves 3 cycles. The RTL asserts that the queue is never empty when a flagged
+sample reaches the interpolation register, and the testbench drives the cadence
+phases and synchronizer latencies that test it.
+
+Zoom lanes
+~~~~~~~~~~
+
+A pass reads one fiber channel's 1,024 points ``x[0..1023]`` (16-bit signed) and
+each lane evaluates one bin with its own 16-bit frequency word ``F``::
+
+    theta[n] = (n * F) mod 65536
+    k        = theta[n] >> 6                               (10 bits)
+    c[n]     = S((k + 256) mod 1024)
+    s[n]     = S(k)
+    I_acc    = sum over n of x[n] * c[n]                   (38-bit signed)
+    Q_acc    = sum over n of x[n] * s[n]
+    I        = I_acc >>> 14                                (24-bit signed)
+    Q        = Q_acc >>> 14
+
+``S`` is a 1,024-entry sine built from a 256-entry quarter table with a half-step
+offset, ``T[a] = round(2047 * sin(2 * pi * (a + 0.5) / 1024))`` for a = 0 to 255::
+
+    q = k[9:8], a = k[7:0]
+    S(k) = T[a] (q = 0), T[255 - a] (q = 1), -T[a] (q = 2), -T[255 - a] (q = 3)
+
+``F`` is in units of 1/65,536 of a turn per point, so one DFT bin of the 1,024-point
+sweep is 64. Bin i (0 to 3) of target t on laser L uses
+``F = (centre_L[t] + 64 * i - 96) mod 65536``, that is, -1.5, -0.5, +0.5 and +1.5
+bins around the centre.
+
+Peak, phase and unwrap
+~~~~~~~~~~~~~~~~~~~~~~
+
+Magnitude and phase of each bin come from a vectoring CORDIC on ``(I, Q)``,
+sign-extended to 27 bits as ``x`` and ``y``, with ``z`` a 16-bit angle (65,536 to
+the turn)::
+
+    if x < 0: x, y, z = -x, -y, 0x8000   else: z = 0
+    for i in 0..14:
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    m = x                         (magnitude times the CORDIC gain)
+    phi = z mod 65536
+
+The right-hand sides use the values before the step. ``A[i]`` is
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 for i = 0 to 14.
+
+For each target and laser, with ``m0..m3`` and ``phi0..phi3`` of its four bins::
+
+    p      = the index of the largest m (the lowest index on a tie)
+    num    = 3 * (m3 - m0) + (m2 - m1)
+    den    = m0 + m1 + m2 + m3
+    q      = 0 if den = 0, else sign(num) * floor(32 * |num| / den)     (|q| <= 96)
+    pos_L  = (centre_L[t] + q) mod 65536
+    ph_L   = (phi_p - 32768 * p + 49152 + 512 * q) mod 65536
+
+The phase of a bin over points 0 to 1,023 turns by about half a turn per bin of
+offset from the tone, so ``ph_L`` refers the peak bin's phase to the interpolated
+position (``phi_p - 512 * (F_p - pos_L)``, with ``F_p`` the peak bin's frequency
+word). Without it, the phase would jump by half a turn whenever the peak moves
+between the two middle bins, and by about 31 degrees for every 11/64-bin centre
+update.
+
+The phase history stores extended phases, 32-bit signed with 65,536 to the turn.
+``seq`` is the sweep-pair sequence number (see below), ``slot = seq mod 16`` and
+``prev = (seq - 1) mod 16``. With ``valid[t]`` the target's history-valid bit::
+
+    if valid[t]:
+        ext_A = hist_A[t][prev] + wrap16(ph_A - hist_A[t][prev])
+        ext_B = hist_B[t][prev] + wrap16(ph_B - hist_B[t][prev])
+    else:                                   (seeding)
+        ext_A = wrap16(ph_A)
+        ext_B = ext_A + wrap16(ph_B - ext_A)
+    phase    = (ext_A + ext_B) >>> 1         (33-bit sum, 32-bit result)
+    position = (pos_A + pos_B) >> 1          (17-bit unsigned sum, 16-bit result)
+
+``wrap16(ph - h)`` uses the low 16 bits of ``h``. Seeding laser B against laser A's
+seed keeps the two within half a turn, so the average carries no half-turn error.
+Both lasers are always seeded from the same sweep pair, so one valid bit per target
+serves both histories. After the result, ``hist_A[t][slot] = ext_A``,
+``hist_B[t][slot] = ext_B``, ``valid[t] = 1``, ``centre_A[t] = pos_A`` and
+``centre_B[t] = pos_B``.
+
+The unwrap correction is one 16-bit subtract and one 32-bit add, which closes in
+one cycle.
+
+Sweep control
+-------------
+
+The host writes the target table, then sets ``RUN``. A rising edge on
+``sweep_trigger`` (asynchronous, two-flop synchronizer and edge detector on the
+ungated trunk) starts a sweep pair. ``sweep_trigger`` must be high and low for at
+least 30 ns each.
+
+There are two buffer sets. Set 0 is the four ping SRAMs and set 1 the four pong
+SRAMs. A set is free, recording, full (waiting for the lanes) or being read. On a
+trigger, with ``RUN`` set:
+
+- A pair still recording (either laser short of 1,024 points) is dropped, its set
+  becomes free and ``DROP_SHORT`` counts it.
+- Then, if a set is free, recording starts in it (set 0 first when both are free).
+  Otherwise ``DROP_BUSY`` counts the trigger.
+
+While a pair records, each accepted crossing takes the next point index (0 to
+1,023) of its laser, and crossings after the 1,024th are ignored. Both fibers of a
+laser are written at the same index. Point n goes to word n >> 1, in bits 15:0 for
+even n and 31:16 for odd n, using the SRAM byte mask. When both lasers have written
+their 1,024th point, the set is full.
+
+The lanes take full sets in the order they filled. Clearing ``RUN`` while a pair
+records drops it (``DROP_STOP``). A pair cut by ``rst_adc_n`` is dropped
+(``DROP_ADC_RESET``). A pair cut by ``rst_core_n`` is not counted, because that
+reset clears the counters. Full sets are still processed after ``RUN`` clears.
+Setting ``RUN`` flushes the ADC FIFOs, and recording starts at the next trigger.
+Triggers while ``RUN`` is clear are ignored and not counted.
+
+A trigger is matched to a sample only to within two samples, because of the
+synchronizers. A point is written when sample n+8 of its crossing pops, so a
+crossing up to 11 samples before a trigger is still written after it. The
+testbench keeps reference crossings out of the 16 samples on each side of a
+trigger.
+
+Passes and throughput
+---------------------
+
+A sweep pair has 2 lasers x 2 fibers x 16 targets x 4 bins = 256 bins. The lanes
+work on one channel at a time, in the order laser A fiber 1, laser A fiber 2,
+laser B fiber 1, laser B fiber 2. Within a channel, bin b (0 to 63) is bin
+``b mod 4`` of target ``16 * fiber + (b >> 2)``, and pass j evaluates bins
+``6j`` to ``6j + 5`` on lanes 0 to 5. With 6 lanes a channel takes 11 passes (the
+last uses 4 lanes), so a pair takes 44 passes. Every target is evaluated, enabled
+or not.
+
+A pass reads one SRAM word every second cycle and feeds one point a cycle to the
+lanes, so it lasts 1,024 cycles. The next pass's frequency words are loaded from
+the target table during the current pass, and results move to a result register
+per lane at the end of the pass, so passes run back to back with at most 16 idle
+cycles between them. That gives at most 44 x 1,040 = 45,760 cycles a pair against
+the 46,000-cycle limit (1.5 kHz sweeps leave 50,000). A pass waits only when the
+tracker has not yet taken the previous pass's results.
+
+``seq`` counts the pairs that the lanes have started since ``rst_core_n``. The pair
+being processed carries the value before the increment (the first pair is 0).
+``LANE_CYCLES`` holds, for the last completed pair, the number of clk_core cycles
+from the start of its first pass to its last results entering the result registers.
+This is the figure ``bin_cycles`` of the testbench.
+
+Tracker order and collisions
+----------------------------
+
+The tracker takes each pass's results in lane order, runs the CORDIC on each bin,
+and completes target t for laser L when its fourth bin arrives. For laser A it keeps
+``ph_A`` and ``pos_A`` in flops. On laser B it computes the result, writes both
+histories and the target table, and writes the result into the result FIFO. Results
+therefore leave in the order targets 0 to 15 (after laser B fiber 1), then 16 to 31.
+A disabled target gets no result and changes no state.
+
+A host write to either word of target t sets the target's ``written`` flag and
+clears ``valid[t]``. While ``written`` is set, the tracker discards that target's
+result, history writes and centre updates. The flag clears when the lanes start the
+next pair, which then uses the new entry for both lasers. A host write in the same
+cycle as a pair start leaves the flag set.
+
+When the tracker cannot write a result (result FIFO full), it stops; the lanes stop
+after their current pass, and full sets wait. New triggers then find no free set and
+are dropped, so back-pressure never corrupts a sweep.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func period
+     - setup / hold uncertainty
+     - shift period
+   * - clk_core
+     - chip PLL, west
+     - 13.333 ns
+     - 0.40 / 0.05 ns
+     - 40 ns
+   * - clk_adc
+     - ADC receiver, west
+     - 25.0 ns
+     - 0.75 / 0.05 ns
+     - 40 ns
+   * - clk_fab
+     - SoC fabric, north
+     - 20.0 ns
+     - 0.60 / 0.05 ns
+     - 40 ns
+
+The three clocks are asynchronous to each other. In ``func`` the SDC holds
+``scan_en`` and ``test_mode`` at 0. In ``shift`` both are 1 and every clock runs at
+40 ns, with 1.20 ns of setup uncertainty. Every crossing is one of the listed
+schemes (ADC FIFOs, result FIFO, host bridge toggles, the RUN level into clk_adc,
+``sweep_trigger`` and the reset synchronizers), bounded by
+``set_max_delay -ignore_clock_latency`` of at most 13.333 ns with
+``set_false_path -hold``.
+
+clk_core regions
+~~~~~~~~~~~~~~~~
+
+clk_core reaches four regions through a planned trunk, each behind one
+``clock_gate`` (sky130_fd_sc_hd__sdlclkp_4, test enable on ``test_mode``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - gate
+     - contents
+     - enabled while
+   * - front
+     - u_cg_front
+     - FIFO read sides, dc_remove, resamplers, sweep_control
+     - RUN is set, the resampler is busy, the clk_adc gate is still open, a set
+       release is pending, or a reset flush is running
+   * - buf
+     - u_cg_buf
+     - eight sweep SRAMs (clk0 and clk1), write and capture registers
+     - a point is written or the lanes read
+   * - lane
+     - u_cg_lane
+     - lane_array
+     - a pass runs or waits, or a full set is waiting
+   * - trk
+     - u_cg_trk
+     - tracker, history SRAMs (clk0 and clk1), reg_file, target_table, result
+       FIFO write side, bridge core side
+     - the tracker has work, a host access is pending, a pair start is due, or a
+       flush is running
+
+Only the enable registers and the synchronizers whose outputs compute the enables
+sit on the ungated trunk, in ``clock_control``: the four enable registers, the
+``sweep_trigger`` synchronizer and edge detector, the host request synchronizer,
+the clk_core reset synchronizer, the synchronizers of ``rst_adc_n`` and
+``rst_fab_n`` into clk_core, and the synchronizer that returns the clk_adc gate's
+state, which the front enable needs. Each region computes its request one cycle ahead, so
+that a region leaf (about 3.0 ns of insertion) never has to reach an enable
+register near the root (about 1 ns) in one cycle. An event that one region sends to
+another is also a wake-up request for the receiving region's gate in the cycle
+before it.
+
+The ADC capture register and the FIFO storage sit behind one clk_adc gate, opened
+by ``RUN`` synchronized into clk_adc. clk_fab has a plain tree, since the AHB slave
+must answer while the block is idle.
+
+Resets
+------
+
+Each domain has its own active-low reset. ``rst_core_n`` and ``rst_adc_n`` are
+asserted asynchronously and released through a two-flop synchronizer in their own
+domain. ``rst_fab_n`` is the fabric's HRESETn, released synchronously to clk_fab by
+the SoC, so the AHB slave uses it directly and can accept a transfer at the first
+clk_fab edge after its release. ``test_mode`` bypasses the synchronizers.
+
+A reset never reaches another domain asynchronously. Each foreign reset is
+synchronized, assertion and release, by two flops in the receiving domain and acts
+there as a synchronous clear, with the receiving region's gate held open while it
+acts. A shared FIFO or handshake is kept consistent as follows:
+
+- The write pointer of each ADC FIFO is cleared only by ``rst_core_n``, synchronized
+  into clk_adc. ``rst_adc_n`` stops writes but leaves the pointer, and the read side
+  drains the FIFO by setting its read pointer to the synchronized write pointer.
+- The read pointer of the result FIFO is cleared only by ``rst_core_n``,
+  synchronized into clk_fab. ``rst_fab_n`` forces ``res_valid`` low and leaves the
+  pointer. In clk_core, the synchronized ``rst_fab_n`` holds the trk gate open, adds
+  the FIFO's occupancy to ``DROP_RESULT`` and empties the FIFO by setting the write
+  pointer to the synchronized read pointer.
+- The bridge's fab-side request toggle and its held address, data and direction are
+  not reset by ``rst_fab_n``. A core-side access in progress completes, and its
+  acknowledge is taken without effect on the reset AHB slave. The held address and
+  data have no reset at all and change only when a new request is launched.
+- The result FIFO's write pointer crosses into clk_fab through three flops, one
+  more than the ``rst_core_n`` synchronizer, so a pointer cleared by ``rst_core_n``
+  is never seen before the synchronized reset holds ``res_valid`` low.
+
+What each reset alone does:
+
+- ``rst_adc_n`` flushes the six ADC FIFOs and drops the pair being recorded
+  (``DROP_ADC_RESET``).
+- ``rst_core_n`` returns every clk_core register to its reset value (counters,
+  target table, valid bits, ``RUN``) and flushes the ADC FIFOs, the result FIFO and
+  the bridge. While it is asserted and for two to three clk_fab edges after it
+  rises, AHB accesses get an ERROR response and ``res_valid`` is low. An access
+  whose address phase is at the fourth clk_fab edge after the release, or later, is
+  carried out.
+- ``rst_fab_n`` resets the AHB slave and flushes the result FIFO, and the results
+  dropped are counted in ``DROP_RESULT``.
+
+Minimum reset lengths, with all three clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - must clear
+     - minimum
+   * - rst_core_n
+     - synchronizer into clk_adc (3 edges) and clear (1), synchronizer into
+       clk_fab (3 edges) and clear (1), own synchronizer
+     - 6 clk_adc cycles (150 ns)
+   * - rst_adc_n
+     - own synchronizer, synchronizer into clk_core (3), gate open (2), write
+       pointer settled in clk_core (3), drain (1)
+     - 6 clk_adc cycles (150 ns)
+   * - rst_fab_n
+     - synchronizer into clk_core (3), gate open (2), count and empty (2), write
+       pointer settled in clk_fab through three flops (4 clk_fab edges)
+     - 10 clk_fab cycles (200 ns)
+
+Each figure rounds the sum up with at least one cycle of margin in the slowest
+clock involved.
+
+Scan
+----
+
+Flops become scan flops in the flow, and 12 chains are stitched by location, each
+within one clock domain and one clk_core region: front 2, buf 1, lane 4, trk 3,
+adc 1, fab 1. No chain ends on a synchronizer's first stage. The scan ports stand
+in the RTL with ``scan_out`` tied low.
+
+Unit boundaries
+---------------
+
+The RTL is split along these boundaries. Valid signals are single-cycle unless
+stated.
+
+.. list-table:: front to sweep_buffer (one per laser)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - point_valid
+     - 1
+     - write the two points this cycle
+   * - point_set
+     - 1
+     - buffer set
+   * - point_index
+     - 10
+     - point index n
+   * - point_fiber1, point_fiber2
+     - 16 each
+     - ``p1`` and ``p2``
+
+.. list-table:: lane_array to sweep_buffer
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - read_enable
+     - 1
+     - read a word of the selected SRAM this cycle
+   * - read_set, read_channel
+     - 1, 2
+     - set, and fiber channel 0 to 3 (A1, A2, B1, B2)
+   * - read_address
+     - 9
+     - word address
+   * - read_data (back)
+     - 32
+     - the word, three cycles after read_enable (capture register beside the
+       macro, then a registered channel mux)
+
+.. list-table:: set ownership (sweep_control and lane_array)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - set_full
+     - 2
+     - level from sweep_control, per set
+   * - set_oldest
+     - 1
+     - the full set that filled first
+   * - set_release
+     - 2
+     - toggle from lane_array per set, flipped after the set's last read
+
+.. list-table:: lane_array to target_table
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - centre_select
+     - 6
+     - laser (bit 5) and target (4:0)
+   * - centre
+     - 16
+     - current centre, read combinationally
+   * - pair_start
+     - 1
+     - a pair starts (also clears the ``written`` flags)
+
+.. list-table:: lane_array to tracker
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - results_valid
+     - 1
+     - level, the result registers hold a pass
+   * - results_channel, results_pass
+     - 2, 4
+     - channel and pass index
+   * - results_i, results_q
+     - 24 x LANES each
+     - ``I`` and ``Q`` per lane
+   * - results_taken (back)
+     - 1
+     - the tracker has copied the pass
+   * - pair_seq
+     - 16
+     - ``seq`` of the pair being processed
+
+The tracker reads and updates the target table (centre, enable, valid and written
+flags) and drives port 0 of the history SRAMs through ``phase_history``, which gives
+the tracker priority and serves host reads in free cycles. It writes results through
+a valid and full pair into ``result_fifo``. The bridge's core side hands each host
+access to ``reg_file`` as a request with write, word address and data, and gets a
+done pulse with read data.
+
+Floorplan
+---------
+
+Utilization is standard-cell area with taps plus macro area, over core area, on the
+placed database with scan flops. The ten SRAMs (683.1 x 416.54 um each) take
+2.845 mm2. With about 0.5 mm2 of standard cells, 45% needs a core of about
+7.4 mm2, which at 3:2 is about 3,340 x 2,230 um. The outline is fixed at RTL freeze
+from the measured cell area.
+
+- The south-west 200 x 200 um corner is kept free for the chip's process and
+  temperature monitor. It has no rows, no cells and no met1 to met3 shapes. The met4
+  and met5 straps may cross it.
+- The front strip (x below about 470 um) holds adc_capture, the FIFOs, dc_remove and
+  the resamplers. The ADC pins sit in the middle of the west edge and clk_core level
+  with the middle write channel.
+- The sweep SRAMs form a stack of two columns by four rows at about x = 500 to
+  1,926 um, 60 um apart. Rows alternate R0 and MX so that port 0 faces a write
+  channel and port 1 a read channel. From the south: row 1 (R0, laser A fiber 1),
+  read channel 1, row 2 (MX, laser A fiber 2), the middle write channel, row 3 (R0,
+  laser B fiber 1), read channel 2, row 4 (MX, laser B fiber 2). The ping SRAM of
+  each channel is in the west column and the pong in the east.
+- The 32 capture flops of each SRAM are placed within 50 um of its dout1 pins,
+  because dout1 can drive only 27.6 fF.
+- Every SRAM address and mask pin is driven by a register or strong buffer beside
+  the pin. The Liberty view sets a 0.04 ns transition limit on addr0, wmask0 and
+  addr1 that no routed cell meets at ss (a buf_16 reaches 0.049 ns), so the SDC sets
+  its own limit on those pins and the Liberty figure is listed as a macro pin limit.
+- The lanes form a column east of the stack, with the broadcast register midway
+  along its west side between the two read channels.
+- The two history SRAMs stand at the middle of the east edge, the lower one MX and
+  the upper R0, so port 0 of both faces a shared channel. Port 1 is unused
+  (``csb1`` high), but ``clk1`` is still clocked from the trk gate. The tracker
+  fills the east side around them, and the clk_fab logic the north-east corner.
+- Signals route on met1 to met4. Power uses met1 rails, met4 straps outside the
+  macros and met5 straps over everything, crossing each SRAM and joining its met4
+  ring.
+
+Clock trunk
+-----------
+
+The trunk runs from the clk_core pin on the west edge, level with the middle write
+channel, east along that channel on double-width met3. A clkbuf_16 stage every
+400 um costs 0.33 to 0.36 ns at ss, so 1.95 mm would take about 1.7 ns. Stages
+about 1 mm apart give about 0.5 ns per mm. The front gate sits at the trunk's start,
+the buf gate in the gap between the SRAM columns, and the lane and trk gates at the
+stack's east end, about 2.0 mm from the pin and about 1.0 ns at ss, inside the
+1.2 ns limit. Each gate's output net then gets its own tree, and the regions are
+balanced by our own delay insertion, since the tree builder does not balance gated
+branches. Every region's farthest sink lies within about 1.6 mm of its gate, which
+gives about 1.0 (trunk) + 0.35 (gate) + 0.8 (branch) + 0.7 (leaf), 2.9 to 3.2 ns.
+We plan 3.2 ns of insertion in every region and 0.4 ns of skew, against limits of
+3.5 and 0.6 ns. clk_adc and clk_fab have local trees, planned at 1.5 ns and 0.2 ns
+against limits of 3.0 and 0.5 ns.
+
+Timing budget
+-------------
+
+At ss a full adder or mux4 takes about 1.2 ns, and scan flops cost each path about
+0.18 ns. After 0.40 ns of uncertainty and 5% derating, a clk_core stage has about
+11 ns for logic. The lane multipliers take two stages, and each lane's 38-bit
+accumulator add closes in one cycle, as does the unwrap correction.
+
+The SRAM read completes after the falling edge, about 7.3 ns after the rising edge
+with the 10% derate that a typical-only view gets, so the capture flop beside the
+pins has about 5 ns of margin. The read data reaches the lanes in two more
+registered stages (channel mux, broadcast register) and the lane input register.
+Figures that rest on the SRAM's typical-only Liberty view are estimates.
+
+Power
+-----
+
+Static IR drop is limited to 3% of the supply on each rail at ss, with each SRAM
+taken as 6 mW. Idle standard-cell power, with ``RUN`` clear and the ADC still
+streaming, must be at most 15% of the power in the workload run, both from
+simulated activity on the routed netlist at ss. The testbench's workload run holds
+such an idle window.

@@ -1,0 +1,239 @@
+maluku-fsi testbench
+====================
+
+The top-level testbench (``tb/maluku_fsi_tb.sv``) drives the block only through its
+ports, checks the result stream bit-exactly against the reference model and checks
+registers, counters and AHB responses against :doc:`interface`. Each run is chosen
+by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
+run that stops making progress.
+
+Stimulus
+--------
+
+The ADC samples are computed in the testbench from a scene file, with integer
+arithmetic that the model repeats exactly. A scene is a sequence of segments. Each
+segment starts with every laser's phase at a quarter turn, chirps for ``N_ACTIVE``
+samples and then holds its phase until ``N_TOTAL`` samples have passed. The hold
+ends in the positive half-wave, so no reference crossing lies within 16 samples
+of a segment boundary, where the triggers are.
+
+For laser L (A = 0, B = 1), per sample s of a segment (s = 0 to N_TOTAL - 1), with
+``PHI`` a 48-bit unsigned phase (2^32 to the turn) and ``W`` a 32-bit frequency::
+
+    at s = 0:        PHI = 2^30, W = W0
+    sample s uses    P = PHI
+    then, if s < N_ACTIVE - 1:  PHI = PHI + W, W = (W + D) mod 2^32
+
+    ref     = DC_REF + ((AMP_REF * SINE[(P >> 20) mod 4096]) >>> 11)
+    fiber j = DC_Fj + sum over the 16 targets t of fiber j:
+                  (AMP[t] * SINE[(((P * RATIO_L[t]) >> 36) + PHASE_L[t]) mod 4096]) >>> 11
+
+with ``SINE[k] = round(2047 * sin(2 * pi * k / 4096))`` read from
+``tests/cases/sine4096.hex``. ``D`` is a signed 32-bit chirp, ``RATIO`` a 16-bit
+unsigned ratio (65,536 would be one target fringe per reference fringe), ``PHASE`` a
+12-bit offset. The 64-bit product ``P * RATIO`` is unsigned. Every channel is then
+saturated to 14-bit signed. Target t lies on fiber ``t >> 4``. A segment with
+``TRIGGER`` set raises ``sweep_trigger`` at the clk_adc edge that presents its
+sample 0, for 8 clk_adc cycles.
+
+``adc_frame`` is high while samples stream. A sample index advances only on a
+clk_adc cycle with ``adc_frame`` high. Around each change of ``RUN`` the testbench
+holds ``adc_frame`` low for 40 clk_adc cycles before and after, so that the set of
+samples that enter the block is exact.
+
+Case files
+----------
+
+Case files are written by ``model/generate.py`` (see the file's own header) and
+read with ``$readmemh``. ``NAME.scene.hex`` holds 64-bit words, one per line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - number of segments S
+   * - 1 to 64
+     - target table: for t = 0 to 31, TARGET_A(t) then TARGET_B(t) as written
+       by the host before RUN
+   * - then S blocks of 111 words
+     - one segment each
+
+Segment block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - TRIGGER (bit 0), RUN_AFTER (bits 2:1, 0 none, 1 clear RUN after this
+       segment, 2 set RUN after it)
+   * - 1, 2
+     - N_TOTAL, N_ACTIVE
+   * - 3 to 8
+     - laser A: W0, D, AMP_REF, DC_REF, DC_F1, DC_F2
+   * - 9 to 14
+     - laser B: the same
+   * - 15 to 46
+     - AMP[t] for t = 0 to 31
+   * - 47 to 78
+     - RATIO_A[t], RATIO_B[t] packed as RATIO_A in bits 15:0 and RATIO_B in bits
+       31:16, for t = 0 to 31
+   * - 79 to 110
+     - PHASE_A[t] in bits 11:0 and PHASE_B[t] in bits 27:16, for t = 0 to 31
+
+``NAME.expect.hex`` holds the number of expected results, then each 64-bit result in
+order, then the expected DROP_SHORT, DROP_BUSY, DROP_STOP and SWEEP_SEQ after the
+last segment.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - test=workload
+     - 1.5 kHz sweep pairs with 16 targets per fiber, results against the model,
+       ``FIGURE bin_cycles N`` from LANE_CYCLES, then an idle window with RUN clear
+       and the ADC streaming (``FIGURE idle_start_ns``, ``FIGURE idle_end_ns``)
+   * - test=registers
+     - every register and target word, ERROR on other sizes, unmapped reads
+   * - test=backpressure
+     - res_ready held low and toggled, no result lost or repeated
+   * - test=overload
+     - short sweeps and triggers faster than the lanes, drop counters read with
+       every region gated (R3)
+   * - test=run_toggle
+     - RUN cleared and set at random points of a sweep, including at 1,023 points
+       (R2)
+   * - test=first_sweep
+     - results of the first and tenth pair from reset with random history contents
+       (R4), seeding of both lasers (second review, case 1)
+   * - test=target_write
+     - host writes to a target while its pair is in the lanes (second review,
+       case 3)
+   * - test=reset_core, test=reset_adc, test=reset_fab
+     - each reset alone in mid-traffic, an access in each of the first four clk_fab
+       cycles after it ends (R6), counters after it (R7), flushed results counted
+       (R5, second review cases 4 and 5)
+   * - test=reset_all
+     - the resets at their minimum length, alone and together, from a random start
+       state and at each cycle of a transfer between clocks
+   * - test=cadence
+     - every 75/40 cadence phase and both synchronizer latencies with ramp data,
+       checked against the model (R1)
+
+Reference model
+---------------
+
+``model/fsi_model.py`` runs a scene through the arithmetic of :doc:`plan` and gives
+the expect words. ``model/generate.py`` builds the cases below, runs the model on
+each and writes ``tests/cases``. The case files are never edited by hand, and
+``python3 model/generate.py --check`` fails when they differ from a fresh run.
+``python3 model/test_model.py`` checks the arithmetic against worked values. To
+debug a mismatch, ``python3 model/fsi_model.py NAME.scene.hex --events --trace``
+prints the sweep control events and every bin of every target.
+
+File layout
+~~~~~~~~~~~
+
+Every case file starts with one ``//`` comment line, which ``$readmemh`` skips.
+Scene and expect words are 16 hex digits, one a line. ``sine4096.hex`` holds the
+4,096 SINE values as 16-bit two's complement, 4 hex digits a line, to be read into
+``logic signed [15:0] sine [0:4095]``.
+
+D, DC_REF, DC_F1 and DC_F2 are signed and are written sign-extended to 64 bits, so
+any low slice of the word reads the same value. AMP and AMP_REF are never negative
+and stay below 2^15. W stays between 0 and 2^31 in every chirp.
+
+Run assumptions
+~~~~~~~~~~~~~~~
+
+The expected results hold for a testbench that runs the scene as follows:
+
+- The target table is written and then RUN is set, before segment 0.
+- Segments stream back to back with ``adc_frame`` high. The only gaps are the
+  40 + 40 clk_adc cycles around each change of RUN.
+- Samples of a segment that streams while RUN is clear never enter the block, so
+  they do not move the DC accumulators or the crossing sign history.
+- ``res_ready`` keeps up with the result stream. The lanes never stall, which the
+  DROP_BUSY figures rely on.
+- The counters are read after the last expected result, with the lanes idle. A
+  pair that is still recording then is not counted anywhere.
+
+The generator refuses any scene in which the outcome would depend on timing that
+the model does not pin down:
+
+- No reference crossing of either laser lies within 16 samples before or after a
+  trigger. Because a point is written only when sample n + 8 is popped, 16 samples
+  are needed before the trigger, where 8 would not be enough.
+- No recorded crossing lies in the last 16 samples before RUN is cleared, before a
+  trigger or at the end of the scene.
+- No trigger falls within 2,000 clk_core cycles of a set release. The lanes are
+  taken as busy for 45,100 to 45,760 clk_core cycles per pair, from the point write
+  that fills the set or from the end of the previous pair if that is later.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - segments
+     - pairs
+     - results
+     - DROP_SHORT, BUSY, STOP
+     - content
+   * - workload
+     - 5
+     - 4
+     - 128
+     - 0, 0, 0
+     - 1.5 kHz pairs, 32 targets moving by up to 97 degrees a pair, then RUN clear
+       and a 20,000-sample segment that streams while the lanes finish
+   * - few_targets
+     - 3
+     - 3
+     - 42
+     - 0, 0, 0
+     - 5 targets enabled on fiber 1 and 9 on fiber 2, several disabled targets with
+       live tones, a fast first sweep and two 1.5 kHz sweeps that keep the lanes
+       busy back to back
+   * - cadence
+     - 2
+     - 2
+     - 64
+     - 0, 0, 0
+     - clipped reference chirping to 2.4 samples a cycle, crossings at every
+       cadence phase and on adjacent samples, fiber tones near the top bins
+   * - first_sweep
+     - 3
+     - 3
+     - 96
+     - 0, 0, 0
+     - seeding from reset, targets 5 and 21 with laser phases on either side of
+       the half-turn in the first pair (182 and 176 degrees, 177 and 183
+       degrees), sweeps as in few_targets
+   * - overload
+     - 10
+     - 2
+     - 64
+     - 4, 3, 1
+     - short sweeps cut by the next trigger, three triggers with both sets taken,
+       a sweep cut by clearing RUN
+   * - run_toggle
+     - 8
+     - 2
+     - 64
+     - 0, 0, 2
+     - RUN cleared right after a full pair, at 600 points and at 1,023 points of
+       laser A, a trigger while RUN is clear, and a crossing after RUN is set again
+       that would complete a spliced pair
+
+In run_toggle, laser A of segment 4 holds in the negative half-wave on purpose, so
+that the first sample after RUN is set again makes a crossing. No trigger is near it.

@@ -114,10 +114,12 @@ clk_core, so its data phase holds ``ahb_hreadyout`` low for several clk_fab cycl
 
 - A transfer with ``ahb_hsize`` other than 2 gets an ERROR response and has no
   effect.
-- While ``rst_core_n`` is asserted, and for transfers whose address phase is at the
-  first two clk_fab edges after it rises, every transfer gets ERROR without effect.
-  At the third edge either response can occur. From the fourth edge on, transfers
-  are carried out.
+- ``rst_core_n`` reaches clk_fab through a two-flop synchronizer, on assertion and
+  on release. A transfer whose address phase is at the third clk_fab edge after
+  ``rst_core_n`` falls or later, up to the second edge after it rises, gets ERROR
+  without effect. At the third edge after the rise either response can occur. From
+  the fourth edge on, transfers are carried out. A transfer already waiting for the
+  core side when the reset is seen is ended with ERROR.
 - ERROR is the usual two-cycle response (``ahb_hresp`` high with
   ``ahb_hreadyout`` low, then both high).
 - Addresses that hold no register read 0, and writes to them or to read-only
@@ -269,9 +271,10 @@ Requests that meet
    * - requests
      - outcome
    * - host write to TARGET_A or TARGET_B of target t, tracker updating t
-     - the host write stands. The target is marked written, its valid bit clears,
-       and the tracker discards t's result, history writes and centre update until
-       the lanes start the next pair.
+     - the tracker's update goes first and the host write lands in the next cycle,
+       so the host write stands. The target is marked written and its valid bit
+       clears, and the tracker discards t's result, history writes and centre
+       updates until the lanes start the next pair.
    * - host write to target t in the cycle the lanes start a pair
      - the written mark stays set for that pair
    * - host read of a TARGET register, tracker updating it in the same cycle
@@ -302,5 +305,7 @@ Resets
 The minimum length of each reset, with all three clocks running, is 6 clk_adc
 cycles (150 ns) for ``rst_core_n`` and ``rst_adc_n`` and 10 clk_fab cycles (200 ns)
 for ``rst_fab_n``. While a reset is asserted no port behind it accepts a transfer:
-``res_valid`` is low while ``rst_core_n`` or ``rst_fab_n`` is asserted, and the ADC
-bus is ignored while ``rst_adc_n`` or ``rst_core_n`` is asserted.
+``res_valid`` is low while ``rst_fab_n`` is asserted, and from the third clk_fab
+edge after ``rst_core_n`` falls until its release has crossed. Results that still
+leave in the first two edges are intact. The ADC bus is ignored while ``rst_adc_n``
+is asserted, and from the third clk_adc edge after ``rst_core_n`` falls.

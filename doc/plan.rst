@@ -409,10 +409,11 @@ What each reset alone does:
   (``DROP_ADC_RESET``).
 - ``rst_core_n`` returns every clk_core register to its reset value (counters,
   target table, valid bits, ``RUN``) and flushes the ADC FIFOs, the result FIFO and
-  the bridge. While it is asserted and for two to three clk_fab edges after it
-  rises, AHB accesses get an ERROR response and ``res_valid`` is low. An access
-  whose address phase is at the fourth clk_fab edge after the release, or later, is
-  carried out.
+  the bridge. The reset reaches clk_fab through a synchronizer, so from the third
+  clk_fab edge after it falls until two to three edges after it rises, AHB
+  accesses get an ERROR response and ``res_valid`` is low. An access whose address
+  phase is at the fourth clk_fab edge after the release, or later, is carried
+  out.
 - ``rst_fab_n`` resets the AHB slave and flushes the result FIFO, and the results
   dropped are counted in ``DROP_RESULT``.
 

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=${TB_BUILD:-/tmp/maluku_fsi_tb}
+mkdir -p "$build/logs"
+
+# BUILD
+# The clock-gate cell and SRAM models come from the last sign-off bench build.
+models=build/signoff/maluku_fsi/bench/models.sv
+[ -f "$models" ] || { echo "run 'signoff run signoff/maluku_fsi.toml --only design,bench' once first"; exit 1; }
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 \
+    --top-module maluku_fsi_tb --Mdir "$build/obj" -o bench \
+    "$models" $rtl \
+    tb/maluku_fsi_scene.sv tb/maluku_fsi_tb.sv > "$build/build.log" 2>&1 \
+    || { grep -m5 '%Error' "$build/build.log"; exit 1; }
+make -s -C "$build/obj" -f Vmaluku_fsi_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 \
+    || { grep -m5 -i 'error' "$build/build.log"; exit 1; }
+
+# RUNS
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+    tests=(workload registers backpressure overload run_toggle first_sweep target_write
+           reset_core reset_adc reset_fab reset_all cadence)
+fi
+for test in "${tests[@]}"; do
+    ( "$build/obj/bench" +verilator+seed+1 +test="$test" +period_ns=13.333 > "$build/logs/$test.log" 2>&1 || true
+      verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/logs/$test.log" | tail -1)
+      cpu=$(grep -oE 'cpu [0-9.]+ s' "$build/logs/$test.log" | tail -1)
+      printf '%-14s %-8s %s\n' "$test" "$cpu" "${verdict:-no verdict}" ) &
+done
+wait

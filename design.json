@@ -49,7 +49,7 @@
       "+test=backpressure",
       "+test=overload",
       "+test=run_toggle",
-      "+test=first_sweep",
+      "+test=first_sweep +verilator+rand+reset+2",
       "+test=target_write",
       "+test=reset_core",
       "+test=reset_adc",

@@ -110,7 +110,8 @@ The slave answers word accesses (``ahb_hsize`` = 2) at word addresses
 ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are high at a clk_fab edge.
 IDLE and BUSY transfers get a zero-wait OKAY. Every taken transfer crosses to
 clk_core, so its data phase holds ``ahb_hreadyout`` low for several clk_fab cycles
-(typically 6 to 8) until the acknowledge returns.
+(typically 6 to 8) until the acknowledge returns. After a write, ``ahb_hrdata`` keeps
+the data of the last read until the next read completes.
 
 - A transfer with ``ahb_hsize`` other than 2 gets an ERROR response and has no
   effect.

@@ -101,18 +101,21 @@ Runs
        ``FIGURE bin_cycles N`` from LANE_CYCLES, then an idle window with RUN clear
        and the ADC streaming (``FIGURE idle_start_ns``, ``FIGURE idle_end_ns``)
    * - test=registers
-     - every register and target word, ERROR on other sizes, unmapped reads
+     - every register and target word, ERROR on other sizes, unmapped reads,
+       ``ahb_hrdata`` held through writes
    * - test=backpressure
      - res_ready held low and toggled, no result lost or repeated
    * - test=overload
      - short sweeps and triggers faster than the lanes, drop counters read with
        every region gated (R3)
    * - test=run_toggle
-     - RUN cleared and set at random points of a sweep, including at 1,023 points
-       (R2)
+     - RUN cleared and set six times, at random points of a sweep, including at
+       1,023 points (R2), with the last ADC FIFO write before a stop on each bit of
+       the Gray write pointer
    * - test=first_sweep
-     - results of the first and tenth pair from reset with random history contents
-       (R4), seeding of both lasers (second review, case 1)
+     - results of the first three pairs from reset with random SRAM contents
+       (R4, the run adds ``+verilator+rand+reset+2``), seeding of both lasers
+       (second review, case 1)
    * - test=target_write
      - host writes to a target while its pair is in the lanes (second review,
        case 3)
@@ -126,6 +129,11 @@ Runs
    * - test=cadence
      - every 75/40 cadence phase and both synchronizer latencies with ramp data,
        checked against the model (R1)
+
+In test=reset_core the first_sweep case runs until the second pair gives its first
+result, so every target has completed a pair and holds a set valid bit when
+``rst_core_n`` falls. After the reset the case is replayed, and the first result of
+every target must be seeded.
 
 Reference model
 ---------------
@@ -227,13 +235,22 @@ Cases
      - short sweeps cut by the next trigger, three triggers with both sets taken,
        a sweep cut by clearing RUN
    * - run_toggle
-     - 8
+     - 13
      - 2
      - 64
      - 0, 0, 2
-     - RUN cleared right after a full pair, at 600 points and at 1,023 points of
-       laser A, a trigger while RUN is clear, and a crossing after RUN is set again
-       that would complete a spliced pair
+     - RUN cleared six times (twice before the first pair, right after a full
+       pair, at 600 and at 1,023 points of laser A, before the last pair), a
+       trigger while RUN is clear, and a crossing after RUN is set again that
+       would complete a spliced pair
 
-In run_toggle, laser A of segment 4 holds in the negative half-wave on purpose, so
-that the first sample after RUN is set again makes a crossing. No trigger is near it.
+In run_toggle, laser A of segment 8 holds in the negative half-wave on purpose, so
+that the first sample of segment 10, after RUN is set again, makes a crossing. No
+trigger is near it.
+
+The ADC FIFO write pointers count every sample taken with RUN set since reset. The
+run_toggle segment lengths place the last write before the six stops on Gray pointer
+bits 1, 0, 0, 2, 3 and 0, and the generator refuses the case unless all four bits
+occur. A FIFO that takes its last sample for empty keeps it through the stop, and
+the flush at the next RUN set drops it. The DC means then differ from the model, and
+so do the results of the pair that follows.

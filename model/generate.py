@@ -165,24 +165,58 @@ def overload():
 
 def run_toggle():
     bins = spread(28, 28) + spread(42, 27)
-    scene_targets = [targets(bins, k) for k in range(8)]
+    scene_targets = [targets(bins, k) for k in range(13)]
 
-    # Laser A stops one crossing short of a pair in segment 4 and holds in
-    # the negative half-wave, so that segment 6 opens with the crossing that
-    # would complete a spliced pair.
+    def idle(k):
+        return segment(200, fast(4, 4, 150), scene_targets[k], 150, trigger=False, run_after=2)
+
+    # RUN is cleared six times. The sample counts put the last FIFO write before
+    # each stop on a different Gray pointer bit, and on bit 0 just before both
+    # pairs, so that a sample left in the FIFOs by a stop shows in the results.
+    # Laser A stops one crossing short of a pair in segment 8 and holds in the
+    # negative half-wave, so that segment 10 opens with the crossing that would
+    # complete a spliced pair.
     segments = [
-        segment(FAST_TOTAL, fast(1024, 1024), scene_targets[0], FAST_ACTIVE, run_after=1),
+        segment(450, fast(8, 8, 350), scene_targets[0], 350, trigger=False, run_after=1),
         segment(SHORT_TOTAL, fast(300, 300, SHORT_ACTIVE), scene_targets[1], SHORT_ACTIVE, run_after=2),
-        segment(1800, fast(600, 600, 1700), scene_targets[2], 1700, run_after=1),
-        segment(SHORT_TOTAL, fast(300, 300, SHORT_ACTIVE), scene_targets[3], SHORT_ACTIVE, trigger=False,
+        segment(527, fast(10, 10, 427), scene_targets[2], 427, trigger=False, run_after=1),
+        idle(3),
+        segment(FAST_TOTAL, fast(1024, 1024), scene_targets[4], FAST_ACTIVE, run_after=1),
+        segment(SHORT_TOTAL, fast(300, 300, SHORT_ACTIVE), scene_targets[5], SHORT_ACTIVE, run_after=2),
+        segment(1803, fast(600, 600, 1700), scene_targets[6], 1700, run_after=1),
+        segment(SHORT_TOTAL, fast(300, 300, SHORT_ACTIVE), scene_targets[7], SHORT_ACTIVE, trigger=False,
                 run_after=2),
-        segment(FAST_TOTAL, fast(1023, 1100, hold_a=0.3), scene_targets[4], FAST_ACTIVE, run_after=1),
-        segment(SHORT_TOTAL, fast(300, 300, SHORT_ACTIVE), scene_targets[5], SHORT_ACTIVE, trigger=False,
+        segment(FAST_TOTAL + 4, fast(1023, 1100, hold_a=0.3), scene_targets[8], FAST_ACTIVE, run_after=1),
+        segment(SHORT_TOTAL, fast(300, 300, SHORT_ACTIVE), scene_targets[9], SHORT_ACTIVE, trigger=False,
                 run_after=2),
-        segment(1500, fast(400, 420, 1400), scene_targets[6], 1400, trigger=False),
-        segment(FAST_TOTAL, fast(), scene_targets[7], FAST_ACTIVE),
+        segment(1501, fast(400, 420, 1400), scene_targets[10], 1400, trigger=False, run_after=1),
+        idle(11),
+        segment(FAST_TOTAL, fast(), scene_targets[12], FAST_ACTIVE),
     ]
-    return fsi.Scene(table(bins, [True] * fsi.TARGETS), segments), (0, 0, 2, 2)
+    scene = fsi.Scene(table(bins, [True] * fsi.TARGETS), segments)
+    if sorted(set(stop_bits(scene))) != [0, 1, 2, 3]:
+        raise fsi.SceneError(f"run_toggle stops flip write pointer bits {stop_bits(scene)}")
+    return scene, (0, 0, 2, 2)
+
+
+def stop_bits(scene):
+    # The Gray bit that the last ADC FIFO write flips before each RUN clear. The
+    # write pointers count every sample taken with RUN set since rst_core_n.
+    def gray(value):
+        return value ^ (value >> 1)
+
+    written = 0
+    run = True
+    bits = []
+    for segment in scene.segments:
+        if run:
+            written += segment.n_total
+        if segment.run_after == 1:
+            flipped = gray((written - 1) % 16) ^ gray(written % 16)
+            bits.append(flipped.bit_length() - 1)
+        if segment.run_after:
+            run = segment.run_after == 2
+    return bits
 
 
 CASES = [("workload", workload), ("few_targets", few_targets), ("cadence", cadence),

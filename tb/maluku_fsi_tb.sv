@@ -494,6 +494,8 @@ module maluku_fsi_tb;
   int core_high_edges = 1000;
   bit stall_valid = 1'b0;
   logic [63:0] stall_data = '0;
+  bit seed_check = 1'b0;
+  bit target_seen [32];
 
   int ready_mode = 0;  // 0 always, 1 random, 2 held low
   int ready_percent = 50;
@@ -519,7 +521,10 @@ module maluku_fsi_tb;
     expected_total = total;
     expected_next = 0;
     for (int i = 0; i < EXPECT_WORDS; i++) expected_mark[i] = MARK_REQUIRED;
-    for (int t = 0; t < 32; t++) free_from_seq[t] = -1;
+    for (int t = 0; t < 32; t++) begin
+      free_from_seq[t] = -1;
+      target_seen[t] = 1'b0;
+    end
     stream_free = 1'b0;
     free_results.delete();
     received_count = 0;
@@ -551,6 +556,9 @@ module maluku_fsi_tb;
     received_count++;
     note_progress();
     if (word[57:56] != 2'b00) report_error($sformatf("result %0d has bits 57:56 set: %s", received_count, result_text(word)));
+    if (seed_check && !target_seen[target] && !word[58])
+      report_error($sformatf("first result of target %0d after rst_core_n is not seeded: %s", target, result_text(word)));
+    target_seen[target] = 1'b1;
     if (stream_free || (free_from_seq[target] >= 0 && seq_at_or_after(result_seq(word), free_from_seq[target]))) begin
       free_results.push_back(word);
       return;
@@ -1141,6 +1149,8 @@ module maluku_fsi_tb;
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] first;
+    logic [31:0] held;
+    logic [31:0] later;
     bit error;
     int waits;
     logic [12:0] address;
@@ -1254,6 +1264,32 @@ module maluku_fsi_tb;
     if (ahb_rdata[6] !== 32'h8000_1357) report_error($sformatf("TARGET_A(8) after an ERROR write: 0x%08h", ahb_rdata[6]));
     table_value[16] = 32'h8000_1357;
     table_value[17] = 32'h0000_2468;
+
+    set_step("registers: read data held through writes");
+    data = {1'b1, 15'd0, 16'($urandom)};
+    ahb_lock();
+    ahb_queue[0] = transfer(1'b0, REG_ID);
+    ahb_queue[1] = transfer(1'b1, target_address(11, 0), data);
+    ahb_queue[2] = transfer(1'b1, REG_CTRL, 32'd0);
+    ahb_queue[3] = transfer(1'b1, 13'h204, 32'hFFFF_FFFF);
+    ahb_queue[4] = transfer(1'b0, target_address(8, 0));
+    ahb_queue[5] = transfer(1'b1, history_address(1, 3, 7), 32'd0);
+    ahb_queue[6] = transfer(1'b1, REG_SWEEP_SEQ, 32'hFFFF_FFFF);
+    ahb_run(7);
+    wait_fab_edges(4);
+    later = ahb_hrdata;
+    ahb_unlock();
+    table_value[22] = data;
+    for (int i = 0; i < 7; i++) begin
+      held = (i < 4) ? ID_VALUE : table_value[16];
+      if (ahb_error[i]) report_error($sformatf("transfer %0d around the held read data: ERROR", i));
+      if (ahb_rdata[i] !== held)
+        report_error($sformatf("hrdata 0x%08h as transfer %0d (%s 0x%04h) completes, expected the last read's 0x%08h",
+                               ahb_rdata[i], i, ahb_queue[i].write ? "write" : "read", ahb_queue[i].address, held));
+    end
+    if (later !== held)
+      report_error($sformatf("hrdata 0x%08h after the writes, expected the last read's 0x%08h", later, held));
+    expect_word(target_address(11, 0), data, "TARGET_A(11)");
 
     set_step("registers: another slave's wait states");
     data = {1'b1, 15'd0, 16'($urandom)};
@@ -1490,11 +1526,19 @@ module maluku_fsi_tb;
   endtask
 
   task automatic test_reset_core();
-    load_case("few_targets");
+    int pair_one = -1;
+    load_case("first_sweep");
+    for (int t = 0; t < 32; t++)
+      if (!target_enabled_in_case(t)) fail($sformatf("reset_core: target %0d is disabled in the case", t));
+    for (int i = 0; i < expected_total && pair_one < 0; i++) if (result_seq(expect_result(i)) == 1) pair_one = i;
+    if (pair_one < 0) fail("reset_core: the case has no second pair");
     start_case();
     set_step("reset_core: scene");
     start_scene();
-    wait_matched(1, scene_length_ns() / 1000.0 + 2000.0);
+
+    // PAIR 0 COMPLETE
+    // The reset waits for the first result of pair 1, by which time every target has set its valid bit.
+    wait_matched(pair_one + 1, scene_length_ns() / 1000.0 + 2000.0);
     ready_mode = 2;
     wait_us(10.0);
     while (adc_sample < 10 || segment_total(adc_segment) - adc_sample < 400) begin
@@ -1539,11 +1583,14 @@ module maluku_fsi_tb;
     if (received_count != 0) report_error("results after rst_core_n flushed the FIFO");
 
     // REPLAY
+    // The first result of every target must seed again, although its valid bit was set before the reset.
     stream_restart(case_results);
     start_case();
     set_step("reset_core: scene again from reset");
+    seed_check = 1'b1;
     start_scene();
     finish_case();
+    seed_check = 1'b0;
   endtask
 
   // RESET ADC

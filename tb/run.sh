@@ -20,13 +20,15 @@ make -s -C "$build/obj" -f Vmaluku_fsi_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >>
     || { grep -m5 -i 'error' "$build/build.log"; exit 1; }
 
 # RUNS
-tests=("$@")
-if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload registers backpressure overload run_toggle first_sweep target_write
-           reset_core reset_adc reset_fab reset_all cadence)
-fi
-for test in "${tests[@]}"; do
-    ( "$build/obj/bench" +verilator+seed+1 +test="$test" +period_ns=13.333 > "$build/logs/$test.log" 2>&1 || true
+# Each run takes its plusargs from design.json. Arguments pick runs by test name.
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+for plusargs in "${runs[@]}"; do
+    test=${plusargs#+test=}
+    test=${test%% *}
+    if [ $# -gt 0 ] && [[ ! " $* " == *" $test "* ]]; then
+        continue
+    fi
+    ( "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=13.333 > "$build/logs/$test.log" 2>&1 || true
       verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/logs/$test.log" | tail -1)
       cpu=$(grep -oE 'cpu [0-9.]+ s' "$build/logs/$test.log" | tail -1)
       printf '%-14s %-8s %s\n' "$test" "$cpu" "${verdict:-no verdict}" ) &

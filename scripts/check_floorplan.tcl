@@ -1,0 +1,323 @@
+# Run with openroad -exit -no_init from the project root. CHECK_LAYOUT names a
+# placed .odb or .def (default: the place stage's database) and CHECK_REPORT its
+# utilization report.
+
+set layout build/flow/place/maluku_fsi.odb
+if {[info exists ::env(CHECK_LAYOUT)]} {
+  set layout $::env(CHECK_LAYOUT)
+}
+set report build/flow/place/utilization.txt
+if {[info exists ::env(CHECK_REPORT)]} {
+  set report $::env(CHECK_REPORT)
+}
+
+set failures 0
+proc verdict {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc stop {message} {
+  puts "FAIL $message"
+  puts "FLOORPLAN CHECK FAILED"
+  exit 1
+}
+
+# INPUTS
+foreach path [list $layout $report flow/setup.tcl] {
+  if {![file exists $path]} {
+    stop "missing $path"
+  }
+}
+if {[catch {
+  if {[file extension $layout] eq ".def"} {
+    set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    read_lef build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+    read_def $layout
+    source flow/setup.tcl
+  } else {
+    read_db $layout
+    source flow/setup.tcl
+  }
+} message]} {
+  stop "cannot read $layout: $message"
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# UTILIZATION
+# Standard cells with taps, plus macros, over the core: 45% plus or minus 1 point.
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+verdict utilization [expr {abs($utilization - 45.0) <= 1.0}] [format "%.2f%% (45 +/- 1)" $utilization]
+
+set handle [open $report]
+set text [read $handle]
+close $handle
+if {![regexp {utilization: ([0-9.]+)%} $text -> reported]} {
+  stop "$report has no utilization line"
+}
+verdict report [expr {abs($reported - $utilization) < 0.05}] [format "report gives %.2f%%, database %.2f%%" $reported $utilization]
+
+# KEEP-OUT
+# South-west 200 x 200 um: no rows, no cells, no pins and no met1 to met3 shapes.
+set keepout [expr {round(200.0 * $dbu)}]
+proc in_keepout {box} {
+  global keepout die
+  return [expr {[$box xMin] < [$die xMin] + $keepout && [$box yMin] < [$die yMin] + $keepout}]
+}
+set intruders {}
+foreach row [$block getRows] {
+  if {[in_keepout [$row getBBox]]} {
+    lappend intruders "row [$row getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [in_keepout [$inst getBBox]]} {
+    lappend intruders "cell [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] in {met1 met2 met3} && [in_keepout $box]} {
+        lappend intruders "[$layer getName] shape of [$net getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {$box ne "NULL" && [in_keepout $box]} {
+      lappend intruders "wire of [$net getName]"
+    }
+  }
+}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set supply [expr {[$term getSigType] in {POWER GROUND}}]
+      if {[in_keepout $box] && (!$supply || [[$box getTechLayer] getName] in {met1 met2 met3})} {
+        lappend intruders "pin [$term getName]"
+      }
+    }
+  }
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [$die xMin] && [$box yMin] <= [$die yMin] && [$box xMax] >= [$die xMin] + $keepout && [$box yMax] >= [$die yMin] + $keepout} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+verdict keepout [expr {[llength $intruders] == 0}] "[llength $intruders] objects inside[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
+verdict keepout_obstruction [expr {[llength [lsort -unique $obstructed]] == 3}] "routing obstructions on [lsort -unique $obstructed]"
+
+# PIN SIDES
+proc pin_side {term} {
+  global die
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set side ""
+  set nearest ""
+  foreach {name distance} $distances {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set side $name
+    }
+  }
+  return $side
+}
+
+set expected_side {
+  adc_* west clk_adc west rst_adc_n west clk_core west rst_core_n west sweep_trigger west
+  ahb_* north clk_fab north rst_fab_n north scan_* north test_mode north
+  res_* east
+}
+set misplaced {}
+set sides {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$term getBPins]] == 0} {
+    lappend misplaced "$name has no pin"
+    continue
+  }
+  set want ""
+  foreach {pattern side} $expected_side {
+    if {[string match $pattern $name]} {
+      set want $side
+      break
+    }
+  }
+  set side [pin_side $term]
+  dict set sides $name $side
+  if {$want eq ""} {
+    lappend misplaced "$name belongs to no pin group"
+  } elseif {$side ne $want} {
+    lappend misplaced "$name on the $side edge, planned $want"
+  }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their side[expr {[llength $misplaced] ? ", first [lindex $misplaced 0]" : ""}]"
+
+proc pin_x {name} {
+  set box [lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc pin_y {name} {
+  set box [lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set test_east 0
+set ahb_west ""
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[string match scan_* $name] || $name eq "test_mode"} {
+    set test_east [expr {max($test_east, [pin_x $name])}]
+  } elseif {[string match ahb_* $name] || $name in {clk_fab rst_fab_n}} {
+    set ahb_west [expr {$ahb_west eq "" ? [pin_x $name] : min($ahb_west, [pin_x $name])}]
+  }
+}
+verdict test_group [expr {$ahb_west ne "" && $test_east < $ahb_west}] \
+  [format "test group ends at x = %.1f um, AHB group starts at %.1f um" [um $test_east] [um [expr {$ahb_west eq "" ? 0 : $ahb_west}]]]
+
+# MACROS
+# Sweep SRAMs: channels 0 to 3 from the south in rows R0, MX, R0, MX, ping in the
+# west column. History SRAMs: laser A lower and mirrored, laser B upper, both
+# against the east edge of the core.
+set sweep {}
+set history {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {[regexp {sweep_buffer.*_c([0-3])_s([01])} [$inst getName] -> channel set]} {
+    dict set sweep $channel$set $inst
+  } elseif {[regexp {phase_history.*_([ab])\.} [$inst getName] -> laser]} {
+    dict set history $laser $inst
+  }
+}
+set wrong {}
+if {[dict size $sweep] != 8 || [dict size $history] != 2} {
+  lappend wrong "found [dict size $sweep] sweep and [dict size $history] history SRAMs"
+} else {
+  foreach channel {0 1 2 3} orient {R0 MX R0 MX} {
+    foreach set {0 1} {
+      set inst [dict get $sweep $channel$set]
+      if {[$inst getOrient] ne $orient} {
+        lappend wrong "[$inst getName] is [$inst getOrient], planned $orient"
+      }
+    }
+    if {[[[dict get $sweep ${channel}0] getBBox] xMax] >= [[[dict get $sweep ${channel}1] getBBox] xMin]} {
+      lappend wrong "channel $channel: ping is not west of pong"
+    }
+    if {$channel > 0 && [[[dict get $sweep ${channel}0] getBBox] yMin] <= [[[dict get $sweep [expr {$channel - 1}]0] getBBox] yMax]} {
+      lappend wrong "channel $channel is not north of channel [expr {$channel - 1}]"
+    }
+  }
+  set lower [dict get $history a]
+  set upper [dict get $history b]
+  if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
+    lappend wrong "history SRAMs are [$lower getOrient] and [$upper getOrient], planned MX and R0"
+  }
+  if {[[$lower getBBox] yMax] >= [[$upper getBBox] yMin]} {
+    lappend wrong "laser A's history SRAM is not below laser B's"
+  }
+  foreach inst [list $lower $upper] {
+    if {[[$inst getBBox] xMax] != [$core xMax]} {
+      lappend wrong "[$inst getName] is not against the east edge of the core"
+    }
+  }
+
+  # clk_core must enter level with the middle write channel, between rows 2 and 3.
+  set channel_bottom [[[dict get $sweep 10] getBBox] yMax]
+  set channel_top [[[dict get $sweep 20] getBBox] yMin]
+  set clock_y [pin_y clk_core]
+  if {$clock_y <= $channel_bottom || $clock_y >= $channel_top} {
+    lappend wrong "clk_core is not level with the middle write channel"
+  }
+}
+verdict macros [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [lindex $wrong 0] : "10 SRAMs as planned"}]
+
+# ROUTING LAYERS
+# Signals on met1 to met4 only: the flow's setting, the pins and any wire. The
+# supply pins are the met5 straps.
+set above {}
+if {$signal_layers ne {met1 met4}} {
+  lappend above "flow signal layers are [join $signal_layers -]"
+}
+set top_level [[[[ord::get_db] getTech] findLayer met4] getRoutingLevel]
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend above "pin [$term getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend above "net [$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+verdict routing_layers [expr {[llength $above] == 0}] [expr {[llength $above] ? [lindex $above 0] : "signals and pins on met1 to met4"}]
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAILED: $failures checks"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/maluku_fsi.toml "$@" -j 8 --out "$out" | tail -40
+}
+
+# MODEL AND CASES
+step model-cases python3 model/generate.py --check
+step model-unit python3 model/test_model.py
+
+# FUNCTION
+step signoff-function signoff_step build/signoff-ci --only lock,design,bench,coverage,mutants
+
+# FLOW THROUGH PLACEMENT
+step place make place
+step floorplan-check make check-floorplan
+step floorplan-check-bad-input make check-floorplan-cases
+step signoff-early make signoff-early
+
+echo "ci:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -12,17 +12,19 @@ RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('des
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
+TRUNK_DB := $(FLOW_DIR)/trunk/$(DESIGN).odb
 SRAM_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
 
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-cases signoff-early ci
+.PHONY: synth floorplan place trunk check-floorplan check-floorplan-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
+trunk: $(TRUNK_DB)
 
 # SRAM VIEWS
 # Run-time copies of the kit's views: antenna gate areas on the LEF's inputs, and
@@ -47,6 +49,10 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SRAM_VIEWS) flow/setup.tcl flow/floorplan.tc
 $(PLACE_DB): $(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+
+$(TRUNK_DB): $(PLACE_DB) flow/setup.tcl flow/trunk.tcl scripts/trunk_timing.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/trunk.tcl > $(@D)/trunk.log 2>&1 || (tail -20 $(@D)/trunk.log; exit 1)
 
 # CHECKS
 check-floorplan: $(PLACE_DB)

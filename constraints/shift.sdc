@@ -42,10 +42,12 @@ set_max_transition 0.75 [current_design]
 source /opt/signoff/sdc.tcl
 
 # ADC INTERFACE
-# The ADC receiver forwards clk_adc with the data, so the budget counts from the clock pin.
+# The ADC bus carries no samples while chains shift. It keeps the functional
+# budget, counted from the registers' mean arrival, so that its endpoints stay timed.
 set adc_inputs [get_ports {adc_data[*] adc_frame}]
-set_input_delay -clock clk_adc -max 11.0 $adc_inputs
-set_input_delay -clock clk_adc -min 1.0 $adc_inputs
+set adc_outside [at_mean_arrival clk_adc]
+set_input_delay {*}$adc_outside -max 11.0 $adc_inputs
+set_input_delay {*}$adc_outside -min 1.0 $adc_inputs
 
 # AHB-LITE INTERFACE
 set fab_outside [at_mean_arrival clk_fab]
@@ -64,20 +66,23 @@ set_output_delay {*}$fab_outside -min 0.0 [get_ports {res_data[*] res_valid}]
 
 # SCAN PORTS
 # Chains 0 to 9 shift on clk_core, chain 10 on clk_adc and chain 11 on clk_fab.
+set scan_core [at_mean_arrival clk_core]
+set scan_adc [at_mean_arrival clk_adc]
+set scan_fab [at_mean_arrival clk_fab]
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay -clock clk_core -max 8.0 $core_chains
-set_input_delay -clock clk_core -min 0.0 $core_chains
-set_output_delay -clock clk_core -max 8.0 $core_chain_outputs
-set_output_delay -clock clk_core -min 0.0 $core_chain_outputs
-set_input_delay -clock clk_adc -max 8.0 [get_ports {scan_in[10]}]
-set_input_delay -clock clk_adc -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay -clock clk_adc -max 8.0 [get_ports {scan_out[10]}]
-set_output_delay -clock clk_adc -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock clk_fab -max 8.0 [get_ports {scan_in[11]}]
-set_input_delay -clock clk_fab -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock clk_fab -max 8.0 [get_ports {scan_out[11]}]
-set_output_delay -clock clk_fab -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay {*}$scan_core -max 8.0 $core_chains
+set_input_delay {*}$scan_core -min 0.0 $core_chains
+set_output_delay {*}$scan_core -max 8.0 $core_chain_outputs
+set_output_delay {*}$scan_core -min 0.0 $core_chain_outputs
+set_input_delay {*}$scan_adc -max 8.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$scan_adc -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$scan_adc -max 8.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$scan_adc -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay {*}$scan_fab -max 8.0 [get_ports {scan_in[11]}]
+set_input_delay {*}$scan_fab -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$scan_fab -max 8.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$scan_fab -min 0.0 [get_ports {scan_out[11]}]
 
 # CLOCK CROSSINGS
 # The three clocks stay asynchronous in shift mode, and no chain crosses between

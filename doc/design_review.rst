@@ -1,11 +1,11 @@
 maluku-fsi design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the statement of
-work and the plan, and again later from the plan alone. Each finding below held for
-the plan as it then stood. The fix is in :doc:`plan` and :doc:`interface`, and the
-last column names the test or run that covers it. The state of each test is in
-``runs/README.rst``.
+The plan was reviewed before design work from the statement of work and the plan
+alone, and again later from the plan alone. Each finding below held for the plan
+as it then stood. The fix is in :doc:`plan` and :doc:`interface`, and the last
+column names the test or run that covers it. Rows R1 to R9 come from the first
+review and S1 to S5 from the second.
 
 .. list-table::
    :header-rows: 1
@@ -81,14 +81,17 @@ last column names the test or run that covers it. The state of each test is in
      - Trunk stages about 1 mm apart on double-width met3, history SRAMs moved to
        the middle of the east edge, every sink within 1.6 mm of its gate, 3.2 ns
        planned.
-     - trunk timed alone at ss before the leaf trees, then the trunk report
+     - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
+       1.116 ns at the east gates), then the trunk report
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.
      - medium
      - Each such pin is driven by a register or strong buffer beside it. The SDC
        sets its own limit and the Liberty figure is listed as a macro pin limit.
-     - ss transition report on the SRAM pins of the placed database
+     - ss transition report on the SRAM pins of the placed database (run r02:
+       136 pins still over 0.10 ns before repair, open), then the electrical
+       check
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

@@ -562,7 +562,9 @@ Utilization is standard-cell area with taps plus macro area, over core area, on 
 placed database with scan flops. The ten SRAMs (683.1 x 416.54 um each) take
 2.845 mm2. With about 0.5 mm2 of standard cells, 45% needs a core of about
 7.4 mm2, which at 3:2 is about 3,340 x 2,230 um. The outline is fixed at RTL freeze
-from the measured cell area.
+from the measured cell area. The first synthesis gave 578,480 um2 of cells, counted
+at scan-flop size with taps, for a core of 3,417.8 x 2,279.4 um inside a die of
+3,438.0 x 2,301.1 um.
 
 - The south-west 200 x 200 um corner is kept free for the chip's process and
   temperature monitor. It has no rows, no cells and no met1 to met3 shapes. The met4

@@ -79,8 +79,12 @@ foreach {corner rules} $corner_rules {
 # this once it has made them.
 set signal_layers {met1 met4}
 proc apply_design_settings {} {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  # Per corner, since set_wire_rc without -corner takes the LEF's own RC at
+  # every corner instead of the extraction rules set above.
+  foreach corner $::corners {
+    set_wire_rc -signal -layer met2 -corner $corner
+    set_wire_rc -clock -layer met3 -corner $corner
+  }
   set_routing_layers -signal [join $::signal_layers -] -clock met3-met4
   foreach pattern {*/*lpflow* */*probe* */*__edfxtp* */*__edfxbp*} {
     set_dont_use [get_lib_cells $pattern]

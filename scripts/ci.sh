@@ -39,6 +39,7 @@ step signoff-function signoff_step build/signoff-ci --only lock,design,bench,cov
 step place make place
 step floorplan-check make check-floorplan
 step floorplan-check-bad-input make check-floorplan-cases
+step trunk-timing make trunk
 step signoff-early make signoff-early
 
 echo "ci:$failures"

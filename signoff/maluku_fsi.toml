@@ -38,8 +38,8 @@ workload = "test=workload"
 # PORT BUDGETS
 # rst_fab_n is HRESETn, released synchronously by the SoC and timed as an AHB
 # input. Shift mode keeps the functional budgets on the functional ports, so that
-# every endpoint stays timed. Scan ports are timed at the pin against their
-# chain's clock (chains 0 to 9 on clk_core, 10 on clk_adc, 11 on clk_fab).
+# every endpoint stays timed. Scan ports are timed against their chain's clock
+# (chains 0 to 9 on clk_core, 10 on clk_adc, 11 on clk_fab).
 [[timing.port]]
 name = "rst_fab_n"
 input_ns = [0.0, 9.0]
@@ -48,7 +48,6 @@ input_ns = [0.0, 9.0]
 name = "adc_*"
 modes = ["shift"]
 input_ns = [1.0, 11.0]
-against = "pin"
 
 [[timing.port]]
 name = "ahb_*"
@@ -67,11 +66,9 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
-against = "pin"

@@ -69,7 +69,8 @@ puts "clock gates: [llength $clock_gates] held as the RTL instantiates them"
 # read word are placed by script in the rows just outside its dout1 edge, each
 # as close as a free site allows to its own pin. They are found by connectivity,
 # at most a few gates (the load enable) away from the pin, and by name. They are
-# also kept from resizing, which would push them into their neighbours.
+# not marked dont_touch, because timing repair must still be free to buffer the
+# nets that reach their data pins.
 set site [[lindex [$block getRows] 0] getSite]
 set site_dbu [$site getWidth]
 set row_dbu [$site getHeight]
@@ -133,6 +134,7 @@ proc free_x {row_y row_x row_end want width} {
 }
 
 set capture_report {}
+set capture_flops {}
 set farthest 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master || ![string match *sweep_buffer* [$inst getName]]} {
@@ -184,7 +186,7 @@ foreach inst [$block getInsts] {
     $flop setOrient $row_orient
     $flop setLocation $x $row_y
     $flop setPlacementStatus FIRM
-    $flop setDoNotTouch 1
+    lappend capture_flops [list $flop $pin_x $pin_y]
     dict lappend taken $row_y [list $x [expr {$x + $width}]]
     set distance [expr {(abs($x + $width / 2 - $pin_x) + abs($row_y + $row_dbu / 2 - $pin_y)) / double($dbu)}]
     set farthest [expr {max($farthest, $distance)}]
@@ -210,8 +212,29 @@ global_placement -timing_driven -density 0.60 -pad_left 0 -pad_right 0
 repair_tie_fanout -separation 1 $tie_master/LO
 repair_tie_fanout -separation 1 $tie_master/HI
 
+# CAPTURE FLOPS RELEASED
+# Timing repair in global placement can upsize a capture flop onto a tap, so the
+# flops are released for legalization, which moves them by a few sites at most.
+foreach entry $capture_flops {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
+
 # DETAILED PLACEMENT
 detailed_placement
+
+set farthest 0.0
+foreach entry $capture_flops {
+  lassign $entry flop pin_x pin_y
+  set box [$flop getBBox]
+  set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {(abs($flop_x - $pin_x) + abs($flop_y - $pin_y)) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+lappend capture_report [format "after legalization: %.1f um (Manhattan)" $farthest]
+if {$farthest > 50.0} {
+  error "a capture flop lies [format %.1f $farthest] um from its dout1 pin after legalization"
+}
 tee -file $out_dir/check_placement.txt {check_placement -verbose}
 
 # SUPPLY CHECK

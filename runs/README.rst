@@ -29,14 +29,17 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - not routed
      - 79,073 / 0.523 mm2
    * - :doc:`r02_placement`
-     - 42af934
-     - global and detailed placement
-     - +2.02
+     - e1f5cc7
+     - global and detailed placement, trunk
+     - +0.53
      - 0
      - not timed
      - not routed
      - not routed
      - 79,073 / 0.523 mm2
+
+r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later
+use the extraction rules. :doc:`r04_trunk` times the trunk on the r02 database.
 
 Function checks of the RTL, from ``signoff run signoff/maluku_fsi.toml --only
 lock,design,bench,coverage,mutants`` at commit 05fb5ec:

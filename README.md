@@ -11,8 +11,9 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![placed layout](runs/place.png)
 
-The design is **not signed off**. It has been carried through global placement;
-clock trees, routing and GDS are not built yet. The table gives the targets and
+The design is **not signed off**. It has been carried through placement and the
+clk_core trunk; leaf clock trees, routing and GDS are not built yet. The figures
+below come from commit e1f5cc7. The table gives the targets and
 what has been measured so far, and [runs/README.rst](runs/README.rst) lists every
 run.
 
@@ -22,10 +23,11 @@ run.
 | testbench on RTL | 12 runs pass | 12 of 12 | signoff --only bench |
 | coverage of lines and branches | 90% | passes | signoff --only coverage |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 19 | signoff --only mutants |
-| utilization, placed with scan flops | 45% +/- 1 | 45.19% | r02, placement |
-| clk_core setup slack at ss, placed, ideal clocks | no worse than -0.67 ns | +2.02 ns | r02, placement |
-| clk_adc / clk_fab setup slack at ss, placed | 0 ns | +12.50 / +3.03 ns | r02, placement |
-| trunk insertion at each gate (ss) | 1.2 ns | not yet measured | |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 133 pins over, worst 0.426 ns | r02, placement |
+| utilization, placed with scan flops | 45% +/- 1 | 45.65% | r02, placement |
+| clk_core setup slack at ss, placed, ideal clocks | no worse than -0.67 ns | +0.53 ns | r02, placement |
+| clk_adc / clk_fab setup slack at ss, placed | 0 ns | +12.45 / +2.44 ns | r02, placement |
+| trunk insertion at each gate (ss), trunk alone, estimated wires | 1.2 ns | 0.49 / 1.10 / 1.12 / 1.12 ns (front, buf, lane, trk) | r04, trunk |
 | region insertion / skew (ss) | 3.5 / 0.6 ns | not built | |
 | clk_adc, clk_fab insertion / skew | 3.0 / 0.5 ns | not built | |
 | idle standard-cell power ratio | 15% | not measured | |
@@ -48,8 +50,12 @@ This runs the model's self-check, `signoff run signoff/maluku_fsi.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 own checks (unconstrained endpoints, unmatched constraints, macro legality,
 supply connections), `signoff run --early` on the placed database, and the
-floorplan and scan check together with its failing case. It takes about 45
-minutes on 8 threads.
+trunk timing, and the floorplan check together with its failing case. The
+floorplan check holds utilization, the keep-out, pin sides, macro orientation and
+routing layers. Scan flops are swapped in at placement, but the chains are not
+stitched yet, so no chain is checked and no shift simulation exists.
+It took 38 minutes on this machine, most of it placement (about 30 minutes with
+four threads).
 
 ## Layout of the repository
 

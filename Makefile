@@ -13,18 +13,27 @@ SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 TRUNK_DB := $(FLOW_DIR)/trunk/$(DESIGN).odb
+SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
+CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
+ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
+FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 SRAM_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
 
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place trunk check-floorplan check-floorplan-cases signoff-early ci
+.PHONY: synth floorplan place trunk scan cts route final four-state four-state-cases shift-sim shift-sim-cases check-floorplan check-floorplan-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 trunk: $(TRUNK_DB)
+scan: $(SCAN_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_GDS)
 
 # SRAM VIEWS
 # Run-time copies of the kit's views: antenna gate areas on the LEF's inputs, and
@@ -54,6 +63,38 @@ $(TRUNK_DB): $(PLACE_DB) flow/setup.tcl flow/trunk.tcl scripts/trunk_timing.tcl 
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/trunk.tcl > $(@D)/trunk.log 2>&1 || (tail -20 $(@D)/trunk.log; exit 1)
 
+$(SCAN_DB): $(TRUNK_DB) flow/setup.tcl flow/scan.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
+
+$(CTS_DB): $(SCAN_DB) flow/setup.tcl flow/cts.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+
+$(ROUTE_DB): $(CTS_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+
+# The layout is streamed by the flow's own DEF merge, with the cell and SRAM
+# layouts from the kit. The technology file's LEF paths count from the DEF's
+# folder, so it is made there.
+$(FINAL_DB): $(ROUTE_DB) flow/final.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+
+$(FINAL_GDS): $(FINAL_DB) $(SRAM_VIEWS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/views/$(SRAM).lef \
+	  --reference-dir $(@D)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
+	  -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds" \
+	  -rd seal_file="" -rd out_file=$(@D)/streamed.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	! grep -i "warning\|error" $(@D)/gds.log
+	mv $(@D)/streamed.gds $@
+
 # CHECKS
 check-floorplan: $(PLACE_DB)
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -61,6 +102,22 @@ check-floorplan: $(PLACE_DB)
 # A placed layout with one SRAM flipped must fail the check.
 check-floorplan-cases: $(PLACE_DB)
 	$(OPENROAD) tests/cases/flipped_sram.tcl && ! CHECK_LAYOUT=$(FLOW_DIR)/cases/flipped_sram.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# A four-state run of the RTL from X: no control output may be unknown after
+# reset, and the same run without rst_core_n must fail.
+four-state:
+	scripts/four_state_sim.sh
+
+four-state-cases:
+	tests/cases/four_state_no_reset.sh
+
+# A shift through all 12 chains of the final netlist, and the same with one
+# chain cut, which must fail.
+shift-sim: $(FINAL_DB)
+	scripts/shift_sim.sh $(FLOW_DIR)/final/$(DESIGN).v
+
+shift-sim-cases: $(FINAL_DB)
+	tests/cases/cut_chain.sh $(FLOW_DIR)/final/$(DESIGN).v
 
 signoff-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out build/signoff-early

@@ -142,7 +142,7 @@ set stages {}
 set trunk_nets [list $port_net]
 foreach x $stage_xs {
   set index [llength $stages]
-  set stage [odb::dbInst_create $block $stage_master clk_core_trunk_$index]
+  set stage [odb::dbInst_create $block $stage_master clk_core_trunk_stage_$index]
   set net [odb::dbNet_create $block clk_core_trunk_$index]
   [$stage findITerm A] connect [lindex $trunk_nets end]
   [$stage findITerm X] connect $net
@@ -177,7 +177,7 @@ proc move_clock {inst net} {
 # non-leaf.
 set flop_buffers {}
 proc flop_buffer {name trunk_net flops} {
-  set buffer [odb::dbInst_create $::block $::flop_master clk_core_flops_$name]
+  set buffer [odb::dbInst_create $::block $::flop_master clk_core_flops_buffer_$name]
   set net [odb::dbNet_create $::block clk_core_flops_$name]
   [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm X] connect $net

@@ -59,13 +59,18 @@ proc um {value} {
 }
 
 # UTILIZATION
-# Standard cells with taps, plus macros, over the core: 45% plus or minus 1 point.
+# Standard cells with taps, plus macros, over the core, fill left out: 45% plus or minus 1 point.
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {

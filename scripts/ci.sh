@@ -35,6 +35,9 @@ step model-unit python3 model/test_model.py
 # FUNCTION
 step signoff-function signoff_step build/signoff-ci --only lock,design,bench,coverage,mutants
 
+step four-state make four-state
+step four-state-bad-input make four-state-cases
+
 # FLOW THROUGH PLACEMENT
 step place make place
 step floorplan-check make check-floorplan

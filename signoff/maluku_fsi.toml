@@ -2,9 +2,14 @@ include = "signoff/maluku_fsi.limits.toml"
 design = "design.json"
 patience = 4
 
+# A stage's database can be judged before the layout is finished with
+# -D stage=cts (or route).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/maluku_fsi.v"
-odb = "build/flow/final/maluku_fsi.odb"
+odb = "build/flow/$stage/maluku_fsi.odb"
 gds = "build/flow/final/maluku_fsi.gds"
 
 [[mode]]
@@ -72,3 +77,71 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["res_data[56]", "res_data[57]"]
+reason = "bits 57:56 of the result word are reserved and always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "registers are word-aligned 32-bit words and only HTRANS[1] tells an active transfer from an idle one; no register has bits 30:16, and TARGET bit 31 is the only one of them that is written"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["sweep_trigger"]
+to = ["u_clock_control.u_sync_trigger.stage_q"]
+reason = "the trigger has no clock outside the block; a two-flop synchronizer on the ungated clk_core trunk, edge detected after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["adc_gate_enable_q", "u_adc_fifo_*.read_gray_q", "u_adc_fifo_*.write_gray_q", "u_host_bridge.ack_q", "u_host_bridge.request_toggle_q", "u_reg_file.run_q", "u_result_fifo.read_gray_q", "u_result_fifo.write_gray_q"]
+reason = "Gray-coded FIFO pointers, the bridge's request and acknowledge toggles and static levels (RUN, the clk_adc gate enable), each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_clock_control.u_reset_sync_core.stage_q", "u_sync_core_reset_adc.stage_q", "u_sync_core_reset_fab.stage_q"]
+reason = "rst_core_n is asserted asynchronously and released through a two-flop synchronizer in clk_core, and reaches clk_adc and clk_fab only through their own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_adc_n"]
+to = ["u_reset_sync_adc.stage_q", "u_clock_control.u_sync_adc_reset.stage_q"]
+reason = "rst_adc_n is released through a two-flop synchronizer in clk_adc, and reaches clk_core through the clock_control synchronizer on the ungated trunk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fab_n"]
+to = ["u_clock_control.u_sync_fab_reset.stage_q"]
+reason = "rst_fab_n is timed as a clk_fab input and reaches clk_core only through the clock_control synchronizer, which flushes the result FIFO from the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.storage_q"]
+to = ["u_result_fifo.res_data_q"]
+reason = "FIFO words written in clk_core are read in clk_fab only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo_*.storage_q"]
+to = ["u_dc_remove_*.sample_q"]
+reason = "FIFO words written in clk_adc are read in clk_core only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_bridge.held_write_q", "u_host_bridge.held_data_q", "u_host_bridge.held_address_q"]
+to = ["u_host_bridge.write_q", "u_host_bridge.write_data_q", "u_host_bridge.address_q"]
+reason = "the host request is held in clk_fab until the clk_core side takes it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_bridge.read_data_q"]
+to = ["u_ahb_slave.read_data_q"]
+reason = "read data is held in clk_core and taken in clk_fab on the synchronized acknowledge toggle"

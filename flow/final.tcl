@@ -1,0 +1,41 @@
+read_db build/flow/route/maluku_fsi.odb
+source flow/setup.tcl
+
+set out_dir $flow_dir/final
+file mkdir $out_dir
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog $out_dir/$design.v
+write_verilog -include_pwr_gnd $out_dir/${design}_pg.v
+
+# UTILIZATION
+# Standard cells with taps, plus macros, over the core, fill left out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set handle [open $out_dir/utilization.txt w]
+puts $handle [format "standard cells (with taps): %d cells, %.0f um2" $cell_count $cell_area]
+puts $handle [format "macros: %.0f um2" $macro_area]
+puts $handle [format "core: %.0f um2" $core_area]
+puts $handle [format "utilization: %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $handle

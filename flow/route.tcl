@@ -1,0 +1,63 @@
+read_db build/flow/cts/maluku_fsi.odb
+source flow/setup.tcl
+set_thread_count 8
+
+set block [ord::get_db_block]
+set out_dir $flow_dir/route
+file mkdir $out_dir
+
+set ::clock_tree_built 1
+tee -file $out_dir/sdc.log -variable sdc_messages {read_sdc constraints/func.sdc}
+if {[regexp {WARNING|ERROR} $sdc_messages]} {
+  error "constraints/func.sdc does not read cleanly, see $out_dir/sdc.log"
+}
+unset_case_analysis [get_ports scan_en]
+
+# GLOBAL ROUTE
+# Signals on met1 to met4, clocks on met3 and met4. The adjustments keep met1
+# and met2 from filling up around pins, which halves detailed routing.
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+global_route -guide_file $out_dir/route.guide -congestion_iterations 100 \
+  -congestion_report_file $out_dir/congestion.rpt -verbose
+write_db $out_dir/${design}_global.odb
+
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -max -scenes $slow_corner
+report_worst_slack -min -scenes $fast_corner
+
+# ANTENNAS
+# The SRAM LEF copy carries gate areas on its inputs, so nets into the SRAMs
+# are repaired as well.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+tee -file $out_dir/antenna_global.txt {check_antennas}
+
+# DETAILED ROUTE
+set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
+  -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+write_db $out_dir/${design}_detailed.odb
+
+# Rerouted long nets can break the ratio again, so repair and route in rounds.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route {*}$route_args
+  incr rounds
+}
+tee -file $out_dir/antenna.txt {check_antennas}
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+tee -file $out_dir/check_placement.txt {check_placement -verbose}
+global_connect
+write_db $out_dir/$design.odb

@@ -24,7 +24,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place trunk scan cts route final four-state four-state-cases shift-sim shift-sim-cases check-floorplan check-floorplan-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan cts route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -111,6 +111,23 @@ four-state:
 four-state-cases:
 	tests/cases/four_state_no_reset.sh
 
+# Trunk, region and local tree figures at ss on the final layout, and two
+# broken copies of it (an ungated flop, a region behind two gates) that must fail.
+clock-report: $(FINAL_DB) $(SRAM_VIEWS)
+	CLOCK_DB=$(FINAL_DB) CLOCK_OUT=build/clock_report/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-cases: $(FINAL_DB) $(SRAM_VIEWS)
+	CLOCK_DB=$(FINAL_DB) $(OPENROAD) tests/cases/clock_report_bad.tcl
+
+# Standard-cell power in the workload's RUN-clear window against its full-load
+# window, on the final netlist with parasitics extracted at ss; the same windows
+# swapped must fail.
+idle-power: $(FINAL_DB) $(SRAM_VIEWS)
+	IDLE_DB=$(FINAL_DB) scripts/idle_power.sh $(FLOW_DIR)/final/$(DESIGN).v
+
+idle-power-cases: $(FINAL_DB) $(SRAM_VIEWS)
+	IDLE_DB=$(FINAL_DB) tests/cases/idle_power_bad.sh $(FLOW_DIR)/final/$(DESIGN).v
+
 # A shift through all 12 chains of the final netlist, and the same with one
 # chain cut, which must fail.
 shift-sim: $(FINAL_DB)
@@ -121,6 +138,12 @@ shift-sim-cases: $(FINAL_DB)
 
 signoff-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out build/signoff-early
+
+# SIGN-OFF
+# Every result from the committed files to GDS, the sign-off command and the
+# project's own checks on the final layout. Takes hours; not part of CI.
+signoff:
+	scripts/signoff.sh
 
 # CI
 # The model's self-check, the function checks of sign-off, the flow through

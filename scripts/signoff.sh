@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Rebuilds every result from the committed files and runs sign-off and the
+# project's own checks on the final layout. Takes hours; not part of CI.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log=build/signoff_run.txt
+mkdir -p build
+start=$SECONDS
+failed=""
+
+step() {
+    local name=$1
+    shift
+    local begin=$SECONDS
+    if "$@" > "build/signoff_$name.log" 2>&1; then
+        echo "$name: pass ($((SECONDS - begin)) s)" | tee -a "$log"
+    else
+        echo "$name: FAIL ($((SECONDS - begin)) s), see build/signoff_$name.log" | tee -a "$log"
+        failed="$failed $name"
+    fi
+    tail -3 "build/signoff_$name.log"
+}
+
+{
+    echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!build' || echo ' (with local changes)')"
+    echo "started $(date -u '+%Y-%m-%d %H:%M') UTC on $(nproc) cores; flow stages on 4 threads, detailed routing on 8"
+} > "$log"
+
+# LAYOUT
+step flow make final
+
+# SIGN-OFF
+step signoff signoff run signoff/maluku_fsi.toml -j 8
+
+# OWN CHECKS
+step floorplan env CHECK_LAYOUT=build/flow/final/maluku_fsi.odb CHECK_REPORT=build/flow/final/utilization.txt \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+step floorplan_bad_input make check-floorplan-cases
+step clock_report make clock-report
+step clock_report_bad_input make clock-report-cases
+step shift make shift-sim
+step shift_bad_input make shift-sim-cases
+step four_state make four-state
+step four_state_bad_input make four-state-cases
+step idle_power make idle-power
+step idle_power_bad_input make idle-power-cases
+
+echo "finished after $(((SECONDS - start) / 60)) minutes; failed:${failed:- none}" | tee -a "$log"
+[ -z "$failed" ]

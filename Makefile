@@ -13,6 +13,7 @@ SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 TRUNK_DB := $(FLOW_DIR)/trunk/$(DESIGN).odb
+GROUTE_DB := $(FLOW_DIR)/groute/$(DESIGN).odb
 SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
 CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
@@ -24,13 +25,14 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan cts route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 trunk: $(TRUNK_DB)
 scan: $(SCAN_DB)
+groute: $(GROUTE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_GDS)
@@ -71,7 +73,11 @@ $(CTS_DB): $(SCAN_DB) flow/setup.tcl flow/cts.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
 
-$(ROUTE_DB): $(CTS_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc
+$(GROUTE_DB): $(CTS_DB) flow/setup.tcl flow/groute.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || (tail -20 $(@D)/groute.log; exit 1)
+
+$(ROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 

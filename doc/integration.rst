@@ -57,6 +57,10 @@ Power
 
 The block has one supply pair, VPWR and VGND (the SRAMs' vccd1 and vssd1), with
 met1 rails, met4 straps outside the macros and met5 straps across the whole block.
-The top joins the met5 straps from above. The static IR-drop limit of 3% per rail
+The met5 straps run east to west at a pitch of 27.2 um per rail and end 10 um inside
+the die's west and east edges. met5 is the kit's top metal, so the top feeds the
+block by continuing its own met5 straps onto the block's at both edges. Sign-off
+takes the block as fed at both ends of every eighth strap of each rail (about
+218 um apart), which is the pitch of the top's grid that we plan for. The static IR-drop limit of 3% per rail
 is shared between the block and the top, since their drops add, and the block's
 own share is stated with the sign-off figures.

@@ -38,7 +38,45 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - not routed
      - 79,073 / 0.523 mm2
 
-r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later
+   * - :doc:`r05_scan`
+     - 3356585
+     - scan chains, design repair
+     - 
+     - 
+     - not timed
+     - not routed
+     - not routed
+     - 12 chains, 0 SRAM pins over 0.10 ns
+   * - :doc:`r06_clock_trees`
+     - 3356585
+     - clock trees, balancing, timing repair
+     - +0.21
+     - 0
+     - +0.05 (ff)
+     - not routed
+     - not routed
+     - 4.3 ns mean insertion
+   * - :doc:`r07_route`
+     - ROUTE_COMMIT
+     - global and detailed routing
+     - ROUTE_WNS
+     - 
+     - ROUTE_HOLD
+     - 269 at global route
+     - ROUTE_DRC
+     - 
+   * - :doc:`r08_signoff`
+     - SIGNOFF_COMMIT
+     - whole sign-off run
+     - SIGNOFF_WNS
+     - 
+     - SIGNOFF_HOLD
+     - 
+     - SIGNOFF_DRC
+     - 
+
+From r06 on, slack is with propagated clocks, and r07 gives it at global route
+before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later
 use the extraction rules. :doc:`r04_trunk` times the trunk on the r02 database.
 
 Function checks of the RTL, from ``signoff run signoff/maluku_fsi.toml --only
@@ -57,3 +95,12 @@ lock,design,bench,coverage,mutants`` at commit 05fb5ec:
      - 26 of 30 over all modules, 19 of 20 in control logic
 
 The remaining survivors are listed with their reasons in :doc:`r03_mutants`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 05fb5ec, with six zoom lanes, 79,073 cells and
+0.523 mm2 of standard cells after synthesis (0.578 mm2 at scan-flop size with
+taps), which at 45% utilization and 3:2 gives a core of 3,417.8 x 2,279.4 um and a
+die of 3,438.0 x 2,301.1 um. An RTL change after this needs a reason from a report,
+a review finding or a failing test.

@@ -37,8 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the ports stand in the RTL with the outputs tied low"
 
-[power]
-workload = "test=workload"
 
 # PORT BUDGETS
 # rst_fab_n is HRESETn, released synchronously by the SoC and timed as an AHB
@@ -145,3 +143,12 @@ scheme = "qualified"
 from = ["u_host_bridge.read_data_q"]
 to = ["u_ahb_slave.read_data_q"]
 reason = "read data is held in clk_core and taken in clk_fab on the synchronized acknowledge toggle"
+
+# IR SOURCES
+# The top's met5 straps, about 218 um apart, continue the block's own at its
+# west and east edges, so each rail is fed at both ends of every eighth met5
+# strap.
+[power]
+workload = "test=workload"
+sources.VPWR = [["met5", 11.0, 38.08], ["met5", 3427.0, 38.08], ["met5", 11.0, 255.68], ["met5", 3427.0, 255.68], ["met5", 11.0, 473.28], ["met5", 3427.0, 473.28], ["met5", 11.0, 690.88], ["met5", 3427.0, 690.88], ["met5", 11.0, 908.48], ["met5", 3427.0, 908.48], ["met5", 11.0, 1126.08], ["met5", 3427.0, 1126.08], ["met5", 11.0, 1343.68], ["met5", 3427.0, 1343.68], ["met5", 11.0, 1561.28], ["met5", 3427.0, 1561.28], ["met5", 11.0, 1778.88], ["met5", 3427.0, 1778.88], ["met5", 11.0, 1996.48], ["met5", 3427.0, 1996.48], ["met5", 11.0, 2214.08], ["met5", 3427.0, 2214.08]]
+sources.VGND = [["met5", 11.0, 133.28], ["met5", 3427.0, 133.28], ["met5", 11.0, 350.88], ["met5", 3427.0, 350.88], ["met5", 11.0, 568.48], ["met5", 3427.0, 568.48], ["met5", 11.0, 786.08], ["met5", 3427.0, 786.08], ["met5", 11.0, 1003.68], ["met5", 3427.0, 1003.68], ["met5", 11.0, 1221.28], ["met5", 3427.0, 1221.28], ["met5", 11.0, 1438.88], ["met5", 3427.0, 1438.88], ["met5", 11.0, 1656.48], ["met5", 3427.0, 1656.48], ["met5", 11.0, 1874.08], ["met5", 3427.0, 1874.08], ["met5", 11.0, 2091.68], ["met5", 3427.0, 2091.68]]

@@ -9,62 +9,86 @@ ten sky130_sram_2kbyte_1rw1r_32x512_8 macros) at 75 MHz, with a planned and gate
 clk_core trunk. The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![placed layout](runs/place.png)
+![layout](runs/layout.png)
 
-The design is **not signed off**. It has been carried through placement and the
-clk_core trunk; leaf clock trees, routing and GDS are not built yet. The figures
-below come from commit e1f5cc7. The table gives the targets and
-what has been measured so far, and [runs/README.rst](runs/README.rst) lists every
-run.
+The design is **not signed off**. STATUS_LINE
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | bench, test=workload |
-| testbench on RTL | 12 runs pass | 12 of 12 | signoff --only bench |
-| coverage of lines and branches | 90% | passes | signoff --only coverage |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 19 | signoff --only mutants |
-| SRAM address and mask pin transition (ss) | 0.10 ns | 133 pins over, worst 0.426 ns | r02, placement |
-| utilization, placed with scan flops | 45% +/- 1 | 45.65% | r02, placement |
-| clk_core setup slack at ss, placed, ideal clocks | no worse than -0.67 ns | +0.53 ns | r02, placement |
-| clk_adc / clk_fab setup slack at ss, placed | 0 ns | +12.45 / +2.44 ns | r02, placement |
-| trunk insertion at each gate (ss), trunk alone, estimated wires | 1.2 ns | 0.49 / 1.10 / 1.12 / 1.12 ns (front, buf, lane, trk) | r04, trunk |
-| region insertion / skew (ss) | 3.5 / 0.6 ns | not built | |
-| clk_adc, clk_fab insertion / skew | 3.0 / 0.5 ns | not built | |
-| idle standard-cell power ratio | 15% | not measured | |
-| static IR drop per rail | 3% | not measured | |
-| setup and hold, both modes, ss and ff, extracted | 0 ns | not routed | |
-| DRC, LVS, antennas | clean | not routed | |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r08 |
+| testbench on RTL, synthesized and scan netlists | every run passes | 12 of 12 on RTL; gatesim 24 of 24 | r08 |
+| coverage of lines and branches | 90% | passes | r08 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 19 | r08, r03 |
+| four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the scan netlist (SHIFT_FINAL) | r05 |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over (was 134) | r05 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | UTIL_FINAL | r08 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.49 / 1.10 / 1.12 / 1.12 ns (front, buf, lane, trk) | r06 |
+| region insertion, latest sink (ss) | 3.5 ns | 4.6 to 4.9 ns at placement estimates | r06 |
+| skew across the four regions (ss) | 0.6 ns | 1.13 ns at placement estimates | r06 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.50 / 0.46 and 2.34 / 0.81 ns | r06 |
+| setup and hold, both modes, ss and ff | 0 ns | SLACK_FINAL | r08 |
+| idle standard-cell power ratio | 15% | IDLE_FINAL | r08 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | IR_FINAL | r08 |
+| DRC, LVS, antennas | clean | DRC_FINAL | r08 |
+
+## RTL freeze
+
+The RTL is frozen at commit 05fb5ec, the last change to `rtl/` and `design.json`.
+No report since has called for an RTL change. The crossings and structure
+checks pass on the clock-tree database, and equivalence and gate-level
+simulation on the scan database. It measures:
+
+| figure | value |
+|---|---|
+| zoom lanes | 6 |
+| cells after synthesis | 79,073 in the synthesis log of r01; sign-off's synth_cells reads 79,063 |
+| standard-cell area after synthesis | 0.523 mm2, 0.578 mm2 at scan-flop size with taps |
+| core for 45% at 3:2 | 3,417.8 x 2,279.4 um |
+| die | 3,438.0 x 2,301.1 um |
+
+A later RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded in runs/.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its checks are the
-project's sign-off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
-KLayout, Python 3 and GNU make, with the sky130A PDK in `$PDK_ROOT`. Nothing else is
-fetched.
+project's sign-off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog
+13 (12 cannot read the resampler's labelled assertion), KLayout, Python 3 with
+numpy, and GNU make, with the sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts
+in `$FLOW_HOME` (its sky130hd platform files and its DEF-to-GDS merge). Nothing
+else is fetched.
 
 ## Test command
 
     make ci
 
 This runs the model's self-check, `signoff run signoff/maluku_fsi.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its
-own checks (unconstrained endpoints, unmatched constraints, macro legality,
-supply connections), `signoff run --early` on the placed database, and the
-trunk timing, and the floorplan check together with its failing case. The
-floorplan check holds utilization, the keep-out, pin sides, macro orientation and
-routing layers. Scan flops are swapped in at placement, but the chains are not
-stitched yet, so no chain is checked and no shift simulation exists.
-It took 38 minutes on this machine, most of it placement (about 30 minutes with
-four threads).
+lock,design,bench,coverage,mutants`, the four-state simulation with its failing
+case, the flow through placement with its own checks, the trunk timing,
+`signoff run --early` on the placed database, and the floorplan check with its
+failing case. It took 38 minutes on this machine before the four-state steps were
+added, most of it placement (about 30 minutes on four threads).
+
+## Sign-off
+
+    make signoff
+
+rebuilds every result from the committed files to GDS (`make final`), then runs
+`signoff run signoff/maluku_fsi.toml` and the project's own checks on the final
+layout: the floorplan check (utilization, keep-out, pins, macros), the clock
+report (`scripts/clock_report.tcl`), the shift simulation through all 12 chains,
+the four-state simulation, the idle-power ratio, and the failing case of each.
+It writes `build/signoff_run.txt`. SIGNOFF_RUN_LINE
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the top-level testbench |
+| tb/ | the top-level testbench, the four-state and shift testbenches |
 | model/ | the bit-exact reference model and the case generator |
-| tests/cases/ | generated cases (do not edit; `python3 model/generate.py`) |
+| tests/cases/ | generated cases (do not edit; `python3 model/generate.py`) and the failing inputs of the project's checks |
 | sim/ | the SRAM's simulation model |
 | constraints/ | one SDC per mode (func, shift) |
 | flow/ | the Tcl flow, one script per stage, driven by the Makefile |

@@ -82,9 +82,9 @@ review and S1 to S5 from the second.
        the middle of the east edge, every sink within 1.6 mm of its gate, 3.2 ns
        planned.
      - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
-       1.116 ns at the east gates), then ``make clock-report`` on the routed
-       layout (run r08). The gates meet 1.2 ns, but every region's insertion
-       misses 3.5 ns (r06), which is listed as open
+       1.116 ns at the east gates), then ``make clock-report``. On the clock-tree
+       database (r06, r08) the gates meet 1.2 ns, but every region's insertion
+       misses 3.5 ns, which is open. The report has not run on a routed layout
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.
@@ -92,8 +92,8 @@ review and S1 to S5 from the second.
      - Each such pin is driven by a register or strong buffer beside it. The SDC
        sets its own limit and the Liberty figure is listed as a macro pin limit.
      - ss transition report on the SRAM pins after the scan stage's repair
-       (run r05: 0 pins over 0.10 ns, from 134), then the electrical check of
-       sign-off on the routed layout (run r08)
+       (run r05: 0 pins over 0.10 ns, from 134). The electrical check of
+       sign-off needs the routed layout and has not run
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

@@ -254,3 +254,32 @@ bits 1, 0, 0, 2, 3 and 0, and the generator refuses the case unless all four bit
 occur. A FIFO that takes its last sample for empty keeps it through the stop, and
 the flush at the next RUN set drops it. The DC means then differ from the model, and
 so do the results of the pair that follows.
+
+Other simulations
+-----------------
+
+Two short testbenches of their own check what the main testbench does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - run by
+     - checks
+   * - ``tb/four_state_tb.sv``
+     - ``make four-state`` (Icarus, RTL)
+     - From an all-X start, with the three resets asserted from time zero and
+       released at their minimum lengths, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``res_valid`` and ``scan_out`` are never X or Z on any clk_fab edge after
+       the last release, and a read of address 0 returns 0x46534901. The same
+       run without ``rst_core_n`` must fail.
+   * - ``tb/shift_tb.sv``
+     - ``make shift-sim`` (Icarus, netlist)
+     - With ``scan_en`` and ``test_mode`` at 1 and all clocks at 40 ns, a PRBS31
+       sequence on each ``scan_in`` comes back on its ``scan_out`` delayed by
+       exactly the chain's length from ``build/flow/scan/scan_chains.txt``. A
+       netlist with one scan input tied low must fail on that chain alone.
+
+A missing ``rst_fab_n`` alone is not caught by the four-state run, because the
+synchronized ``rst_core_n`` also clears the AHB slave's control flops and
+``res_valid``.

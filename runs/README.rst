@@ -5,7 +5,7 @@ Every run of the flow that decided something is listed here, failed ones too.
 Slack is setup slack of clk_core at ss (ss_100C_1v60) with 5% derates, 0.40 ns of
 uncertainty and scan flops in, from placement-estimated parasitics and ideal
 clocks. Area is standard-cell area from synthesis, without the SRAMs
-(2.845 mm2). The pictures are written by ``flow/place.tcl``.
+(2.845 mm2). The pictures are written by ``flow/place.tcl`` and ``flow/cts.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -57,23 +57,23 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - not routed
      - 4.3 ns mean insertion
    * - :doc:`r07_route`
-     - ROUTE_COMMIT
-     - global and detailed routing
-     - ROUTE_WNS
+     - 93bd58e
+     - global route with repair, antennas, detailed route not finished
+     - +0.05 at global route
+     - 0
+     - +0.02 (ff)
+     - 269
+     - 584 router violations after 10 iterations
      - 
-     - ROUTE_HOLD
-     - 269 at global route
-     - ROUTE_DRC
+   * - :doc:`r08_signoff_partial`
+     - 3356585
+     - sign-off checks on earlier stages
      - 
-   * - :doc:`r08_signoff`
-     - SIGNOFF_COMMIT
-     - whole sign-off run
-     - SIGNOFF_WNS
      - 
-     - SIGNOFF_HOLD
      - 
-     - SIGNOFF_DRC
      - 
+     - 
+     - 75,321 logic cells
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -69,19 +69,41 @@ Repair before detailed routing ran five rounds and added 1,805 diodes (1,494,
 Detailed route
 --------------
 
+Detailed routing runs on eight threads and is allowed 64 iterations. Iteration 0
+took 12.5 minutes and the next few about 9 minutes each. From iteration 14 on,
+with few violations left, each takes 4 to 8 minutes on what is in effect one
+thread.
+
 .. list-table::
    :header-rows: 1
 
    * - iteration
      - violations
    * - 0
-     - 72,153 (met1 shorts and spacing)
-   * - 2
-     - 46,637
-   * - 3
-     - 12,498
-   * - 5
-     - 1,906
-   * - 8
-     - 731
-DR_TAIL
+     - 72,153
+   * - 1, 2
+     - 48,105, 46,637 (33,591 of them met1 shorts)
+   * - 3, 4, 5
+     - 12,498, 4,368, 1,906
+   * - 6 to 10
+     - 1,023, 808, 731, 678, 584
+   * - 11 to 16
+     - 334, 244, 182, 176, 108, 108
+   * - 17, 18
+     - 448, 273
+
+The run had not finished when the work stopped, about 100 minutes into detailed
+routing, so there is no routed database, no final layout and no GDS. The next
+pass starts from ``build/flow/route/maluku_fsi_antenna.odb`` (antennas repaired,
+before detailed routing).
+
+Open
+----
+
+* Detailed routing does not converge quickly. Most of the early violations are
+  met1 shorts, and met1 carries 1,412 mm of the 3,117 mm of wire against 426 mm on
+  met3, so the low met1 adjustment of global route pushes too much onto met1. A
+  met1 adjustment between 0.2 and 0.5, with soft blockages over the mouths of the
+  SRAM channels (where global route overflowed), is the next thing to try, judged
+  at global route and at the first detailed iterations.
+* Post-route antenna repair, fill, the final database and GDS have not run.

@@ -11,7 +11,13 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. STATUS_LINE
+The design is **not signed off**. It has been carried through scan stitching, clock trees,
+global routing with timing repair and antenna repair. Detailed routing of the
+full block (87,000 cells) had not converged when the last run stopped, so no
+final layout or GDS exists yet and the whole sign-off run has not been made.
+The picture shows the clock-tree database. The table gives the targets and what
+has been measured so far; [runs/README.rst](runs/README.rst) lists every run, and
+[signoff/pending](signoff/pending) every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,17 +26,17 @@ The design is **not signed off**. STATUS_LINE
 | coverage of lines and branches | 90% | passes | r08 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 19 | r08, r03 |
 | four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the scan netlist (SHIFT_FINAL) | r05 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the scan netlist; not yet run on a final netlist | r05 |
 | SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over (was 134) | r05 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | UTIL_FINAL | r08 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.65% placed; 46.4% after the clock trees (OpenROAD's report); final not measured | r02, r06 |
 | trunk insertion at each gate (ss) | 1.2 ns | 0.49 / 1.10 / 1.12 / 1.12 ns (front, buf, lane, trk) | r06 |
 | region insertion, latest sink (ss) | 3.5 ns | 4.6 to 4.9 ns at placement estimates | r06 |
 | skew across the four regions (ss) | 0.6 ns | 1.13 ns at placement estimates | r06 |
 | clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.50 / 0.46 and 2.34 / 0.81 ns | r06 |
-| setup and hold, both modes, ss and ff | 0 ns | SLACK_FINAL | r08 |
-| idle standard-cell power ratio | 15% | IDLE_FINAL | r08 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | IR_FINAL | r08 |
-| DRC, LVS, antennas | clean | DRC_FINAL | r08 |
+| setup and hold, both modes, ss and ff | 0 ns | +0.05 ns setup, +0.02 ns hold at global route (func); not extracted | r07 |
+| idle standard-cell power ratio | 15% | 2.6% on the placed netlist without extraction; routed not measured | r08 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | not measured (no final layout) |  |
+| DRC, LVS, antennas | clean | not run; 584 router violations after 10 detailed-route iterations | r07 |
 
 ## RTL freeze
 
@@ -79,7 +85,7 @@ rebuilds every result from the committed files to GDS (`make final`), then runs
 layout: the floorplan check (utilization, keep-out, pins, macros), the clock
 report (`scripts/clock_report.tcl`), the shift simulation through all 12 chains,
 the four-state simulation, the idle-power ratio, and the failing case of each.
-It writes `build/signoff_run.txt`. SIGNOFF_RUN_LINE
+It writes `build/signoff_run.txt`. It has not yet run to the end, so no duration is given.
 
 ## Layout of the repository
 

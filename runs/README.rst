@@ -63,7 +63,7 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 0
      - +0.02 (ff)
      - 269
-     - 584 router violations after 10 iterations
+     - 48 router violations after 26 iterations, unfinished
      - 
    * - :doc:`r08_signoff_partial`
      - 3356585

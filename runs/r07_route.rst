@@ -89,11 +89,13 @@ thread.
      - 1,023, 808, 731, 678, 584
    * - 11 to 16
      - 334, 244, 182, 176, 108, 108
-   * - 17, 18
-     - 448, 273
+   * - 17 to 21
+     - 448, 273, 128, 107, 82
+   * - 22 to 26
+     - 49, 48, 48, 48, 48
 
-The run had not finished when the work stopped, about 100 minutes into detailed
-routing, so there is no routed database, no final layout and no GDS. The next
+The run had not finished when the work stopped, about 115 minutes into detailed
+routing and with 48 violations unchanged over four iterations, so there is no routed database, no final layout and no GDS. The next
 pass starts from ``build/flow/route/maluku_fsi_antenna.odb`` (antennas repaired,
 before detailed routing).
 

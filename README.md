@@ -36,7 +36,7 @@ has been measured so far; [runs/README.rst](runs/README.rst) lists every run, an
 | setup and hold, both modes, ss and ff | 0 ns | +0.05 ns setup, +0.02 ns hold at global route (func); not extracted | r07 |
 | idle standard-cell power ratio | 15% | 2.6% on the placed netlist without extraction; routed not measured | r08 |
 | static IR drop per rail (ss, SRAMs at 6 mW) | 3% | not measured (no final layout) |  |
-| DRC, LVS, antennas | clean | not run; 584 router violations after 10 detailed-route iterations | r07 |
+| DRC, LVS, antennas | clean | not run; 48 router violations after 26 detailed-route iterations, routing unfinished | r07 |
 
 ## RTL freeze
 

@@ -73,8 +73,9 @@ This runs the model's self-check, `signoff run signoff/maluku_fsi.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation with its failing
 case, the flow through placement with its own checks, the trunk timing,
 `signoff run --early` on the placed database, and the floorplan check with its
-failing case. It took 38 minutes on this machine before the four-state steps were
-added, most of it placement (about 30 minutes on four threads).
+failing case. On a clean clone with an empty HOME at commit 93bd58e it passed all
+10 steps in 51 minutes, 44 of them placement on four threads while detailed
+routing shared the machine (about 30 minutes alone).
 
 ## Sign-off
 

@@ -64,7 +64,6 @@ proc branch_root {name source x y} {
   [$buffer findITerm X] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   lappend ::tree_nets $name
   lappend ::branch_roots $buffer
   return $net
@@ -121,8 +120,11 @@ foreach clock_net {clock_front clock_buf clock_lane clock_trk clock_adc_gated cl
 global_connect
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
+# A dont_touch cell keeps global_connect off its supply pins, so the roots are
+# marked only once they are connected.
 foreach buffer $branch_roots {
   $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
 }
 
 # CLOCK TREES

@@ -4,6 +4,34 @@ source flow/setup.tcl
 set out_dir $flow_dir/final
 file mkdir $out_dir
 
+# SUPPLY PINS
+# The branch roots of the clock stage were marked dont_touch before
+# global_connect ran, which left their supply pins on no net. They abut the
+# rails, so connecting the pins is all that is missing.
+set block [ord::get_db_block]
+set released {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+      break
+    }
+  }
+}
+global_connect
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
+puts "supply pins connected on [llength $released] dont_touch cells"
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
+
 # The database and DEF are written before any extraction, which would drop
 # the router's patches.
 write_db $out_dir/$design.odb

@@ -58,17 +58,17 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 4.3 ns mean insertion
    * - :doc:`r07_route`
      - 93bd58e
-     - global route with repair, antennas, detailed route not finished
+     - global route with repair, antennas, detailed route (fill and final not run)
      - +0.05 at global route
      - 0
      - +0.02 (ff)
      - 269
-     - 48 router violations after 26 iterations, unfinished
+     - 0 router violations after 33 iterations
      - 
    * - :doc:`r08_signoff_partial`
-     - 3356585
-     - sign-off checks on earlier stages
-     - 
+     - 3356585, 93bd58e
+     - sign-off checks on earlier stages and the detailed-route database
+     - +0.423 extracted
      - 
      - 
      - 

@@ -93,19 +93,25 @@ thread.
      - 448, 273, 128, 107, 82
    * - 22 to 26
      - 49, 48, 48, 48, 48
+   * - 27 to 32
+     - 4, 4, 1, 1, 1, 0
 
-The run had not finished when the work stopped, about 115 minutes into detailed
-routing and with 48 violations unchanged over four iterations, so there is no routed database, no final layout and no GDS. The next
-pass starts from ``build/flow/route/maluku_fsi_antenna.odb`` (antennas repaired,
-before detailed routing).
+Detailed routing ended with no violations after 33 iterations and 124 minutes,
+and wrote ``build/flow/route/maluku_fsi_detailed.odb``. Wire length is 3,116 mm.
+The stage's own antenna check then found 12 nets, and the first post-route repair
+round (diodes, then detailed routing again) was still running when the work
+stopped, so fill, the final database and the GDS were not written. Sign-off's
+checks that can read the detailed-route database are in r08.
 
 Open
 ----
 
-* Detailed routing does not converge quickly. Most of the early violations are
-  met1 shorts, and met1 carries 1,412 mm of the 3,117 mm of wire against 426 mm on
+* Detailed routing converges slowly. Most of the early violations are met1
+  shorts, and met1 carries 1,412 mm of the 3,117 mm of wire against 426 mm on
   met3, so the low met1 adjustment of global route pushes too much onto met1. A
   met1 adjustment between 0.2 and 0.5, with soft blockages over the mouths of the
-  SRAM channels (where global route overflowed), is the next thing to try, judged
-  at global route and at the first detailed iterations.
-* Post-route antenna repair, fill, the final database and GDS have not run.
+  SRAM channels (where global route overflowed), is the next thing to try.
+* Each post-route antenna round repeats detailed routing. Sign-off's antenna check
+  finds 94 nets on the detailed-route database where the flow's own check found
+  12, so the repair margin has to grow.
+* Fill, the final database and the GDS have not run.

@@ -79,9 +79,48 @@ The project's own checks
      - placement
      - 45.65%, keep-out, pins, macros and layers pass; a flipped SRAM fails
 
+Detailed-route database
+-----------------------
+
+Detailed routing finished (r07) but the final layout did not, so a copy of
+``build/flow/route/maluku_fsi_detailed.odb`` was judged as ``-D stage=detailed``.
+It has no fill and the post-route antenna repair had not run on it.
+
+::
+
+    signoff run signoff/maluku_fsi.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -D stage=detailed -j 4
+    signoff run signoff/maluku_fsi.toml --only placement,macros,grid,routing,antenna -D stage=detailed -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass: setup +0.423 ns (ss), hold +0.020 ns (ff), both modes, 40,513 endpoints
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - clocks
+     - 7 of 8,863 clock pins over 150 ps at tt (worst 168 ps); port registers within their window; clk_core mean arrival 3.98 ns at ss
+   * - electrical
+     - 73 pins over 0.75 ns at ss (worst 2.12 ns), one SRAM dout0 pin at 29.4 fF (27.6 fF), 37 AHB inputs with no port buffer
+   * - placement, macros, routing
+     - pass: no router violation, open or short; 3,116 mm of wire
+   * - grid
+     - 52 supply pins on no net, those of the 13 clock branch roots, which were marked dont_touch before global_connect
+   * - antenna
+     - 94 nets over the 400 ratio on met2 (worst 564)
+
+``scripts/clock_report.tcl`` on the same database, with parasitics extracted at
+ss, first failed on 73 clock-net pins that were not sinks. They are the antenna
+diodes on clock nets, which the report now passes over. It then gives gates at
+0.44, 0.95, 1.04 and 1.04 ns, regions with their latest sinks at 4.59 to 4.70 ns
+(limit 3.5 ns), 0.97 ns of skew across the regions (limit 0.6 ns), clk_adc
+2.40 / 0.47 ns and clk_fab 1.78 / 0.39 ns.
+
 Not run
 -------
 
-Timing with extracted parasitics in both modes, the clocks and electrical checks,
-placement, macros, grid, routing, antennas, power, IR drop, DRC, LVS, rtl and
-record all need the final layout, and stand in ``signoff/pending``.
+Power, IR drop, DRC, LVS, rtl, gatesim and equivalence on the final netlist, and
+record, need the final layout or GDS, and stand in ``signoff/pending`` with the
+checks above.

@@ -193,6 +193,10 @@ proc trace_clock {clock} {
           }
         }
         default {
+          # Antenna diodes on clock nets load the wire but take no clock.
+          if {[$master getType] eq "CORE_ANTENNACELL"} {
+            continue
+          }
           if {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
             dict set sinks $name $passed
             dict set ::sink_nets $name $net

@@ -12,9 +12,10 @@ registers are in [doc/interface.rst](doc/interface.rst).
 ![layout](runs/layout.png)
 
 The design is **not signed off**. It has been carried through scan stitching, clock trees,
-global routing with timing repair and antenna repair. Detailed routing of the
-full block (87,000 cells) had not converged when the last run stopped, so no
-final layout or GDS exists yet and the whole sign-off run has not been made.
+global and detailed routing. Detailed routing ended with no violations, and
+sign-off's timing checks pass on that database in both modes at every corner.
+The post-route antenna rounds, fill, the final database and the GDS had not
+finished when the last run stopped, so the whole sign-off run has not been made.
 The picture shows the clock-tree database. The table gives the targets and what
 has been measured so far; [runs/README.rst](runs/README.rst) lists every run, and
 [signoff/pending](signoff/pending) every open item.
@@ -29,14 +30,17 @@ has been measured so far; [runs/README.rst](runs/README.rst) lists every run, an
 | scan chains passing a shift | 12 of 12 | 12 of 12 on the scan netlist; not yet run on a final netlist | r05 |
 | SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over (was 134) | r05 |
 | utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.65% placed; 46.4% after the clock trees (OpenROAD's report); final not measured | r02, r06 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.49 / 1.10 / 1.12 / 1.12 ns (front, buf, lane, trk) | r06 |
-| region insertion, latest sink (ss) | 3.5 ns | 4.6 to 4.9 ns at placement estimates | r06 |
-| skew across the four regions (ss) | 0.6 ns | 1.13 ns at placement estimates | r06 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.50 / 0.46 and 2.34 / 0.81 ns | r06 |
-| setup and hold, both modes, ss and ff | 0 ns | +0.05 ns setup, +0.02 ns hold at global route (func); not extracted | r07 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.44 / 0.95 / 1.04 / 1.04 ns (front, buf, lane, trk), extracted | r08 |
+| region insertion, latest sink (ss) | 3.5 ns | 4.59 to 4.70 ns, extracted | r08 |
+| skew across the four regions (ss) | 0.6 ns | 0.97 ns, extracted | r08 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.40 / 0.47 and 1.78 / 0.39 ns, extracted | r08 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.423 ns, hold +0.020 ns, extracted from the detailed-route database | r08 |
 | idle standard-cell power ratio | 15% | 2.6% on the placed netlist without extraction; routed not measured | r08 |
 | static IR drop per rail (ss, SRAMs at 6 mW) | 3% | not measured (no final layout) |  |
-| DRC, LVS, antennas | clean | not run; 48 router violations after 26 detailed-route iterations, routing unfinished | r07 |
+| router violations, opens, shorts | 0 | 0 after 33 detailed-route iterations (124 minutes on eight threads) | r07, r08 |
+| antennas (sign-off's check) | 0 nets | 94 nets before post-route repair | r08 |
+| clock pin slew at tt | 150 ps | 7 of 8,863 pins over, worst 168 ps | r08 |
+| DRC, LVS | clean | not run (no GDS yet) | |
 
 ## RTL freeze
 

@@ -69,10 +69,10 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 3356585, 93bd58e
      - sign-off checks on earlier stages and the detailed-route database
      - +0.423 extracted
+     - 0
+     - +0.020 (ff)
      - 
-     - 
-     - 
-     - 
+     - 0 router violations, 94 antenna nets
      - 75,321 logic cells
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route

@@ -17,6 +17,7 @@ GROUTE_DB := $(FLOW_DIR)/groute/$(DESIGN).odb
 SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
 CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
+ECO_DB := $(FLOW_DIR)/eco/$(DESIGN).odb
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 SRAM_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
@@ -25,7 +26,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan cts groute route eco final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -35,6 +36,7 @@ scan: $(SCAN_DB)
 groute: $(GROUTE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_GDS)
 
 # SRAM VIEWS
@@ -81,10 +83,14 @@ $(ROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
+$(ECO_DB): $(ROUTE_DB) flow/setup.tcl flow/eco.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+
 # The layout is streamed by the flow's own DEF merge, with the cell and SRAM
 # layouts from the kit. The technology file's LEF paths count from the DEF's
 # folder, so it is made there.
-$(FINAL_DB): $(ROUTE_DB) flow/final.tcl
+$(FINAL_DB): $(ECO_DB) flow/final.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 

@@ -1,4 +1,4 @@
-read_db build/flow/route/maluku_fsi.odb
+read_db build/flow/eco/maluku_fsi.odb
 source flow/setup.tcl
 
 set out_dir $flow_dir/final

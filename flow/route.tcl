@@ -32,19 +32,4 @@ write_db $out_dir/${design}_antenna.odb
 set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-write_db $out_dir/${design}_detailed.odb
-
-# Rerouted long nets can break the ratio again, so repair and route in rounds.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  detailed_route {*}$route_args
-  incr rounds
-}
-tee -file $out_dir/antenna.txt {check_antennas}
-
-# FILL
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-tee -file $out_dir/check_placement.txt {check_placement -verbose}
-global_connect
 write_db $out_dir/$design.odb

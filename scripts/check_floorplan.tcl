@@ -1,6 +1,6 @@
 # Run with openroad -exit -no_init from the project root. CHECK_LAYOUT names a
-# placed .odb or .def (default: the place stage's database) and CHECK_REPORT its
-# utilization report.
+# placed .odb or .def (default: the place stage's database), CHECK_REPORT its
+# utilization report and CHECK_STAGE its stage (default: place).
 
 set layout build/flow/place/maluku_fsi.odb
 if {[info exists ::env(CHECK_LAYOUT)]} {
@@ -83,7 +83,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
-verdict utilization [expr {abs($utilization - 45.0) <= 1.0}] [format "%.2f%% (45 +/- 1)" $utilization]
+# The target holds for the placed database. On a later stage (CHECK_STAGE) the
+# figure is printed only, since clock trees, repair and diodes add to it.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "place"} {
+  puts [format "INFO utilization: %.2f%% on the %s database (the 45%% target is judged at placement)" $utilization $::env(CHECK_STAGE)]
+} else {
+  verdict utilization [expr {abs($utilization - 45.0) <= 1.0}] [format "%.2f%% (45 +/- 1)" $utilization]
+}
 
 set handle [open $report]
 set text [read $handle]

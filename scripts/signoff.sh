@@ -34,8 +34,9 @@ step flow make final
 step signoff signoff run signoff/maluku_fsi.toml -j 8
 
 # OWN CHECKS
-step floorplan env CHECK_LAYOUT=build/flow/final/maluku_fsi.odb CHECK_REPORT=build/flow/final/utilization.txt \
-    openroad -exit -no_init scripts/check_floorplan.tcl
+step floorplan make check-floorplan
+step floorplan_final env CHECK_LAYOUT=build/flow/final/maluku_fsi.odb CHECK_REPORT=build/flow/final/utilization.txt \
+    CHECK_STAGE=final openroad -exit -no_init scripts/check_floorplan.tcl
 step floorplan_bad_input make check-floorplan-cases
 step clock_report make clock-report
 step clock_report_bad_input make clock-report-cases

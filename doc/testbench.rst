@@ -135,6 +135,33 @@ result, so every target has completed a pair and holds a set valid bit when
 ``rst_core_n`` falls. After the reset the case is replayed, and the first result of
 every target must be seeded.
 
+Changes the ports do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some changes to the RTL move nothing at the ports that the interface defines, so
+no run can catch them:
+
+- A region enable held at 1 (front or lane) also clocks the region while it is
+  idle, when its registers hold anyway. The region then answers a wake-up one
+  clk_core cycle sooner, because the enable register is bypassed, and a sample that
+  the front still holds when RUN clears in mid-stream finishes at once instead of
+  just after RUN is set again. The same samples meet the same arithmetic, so
+  results, counters and LANE_CYCLES keep their values. The interface pins no port
+  event to those cycles. A trigger within 4 clk_core cycles of a change of RUN is
+  order free, and the cases keep triggers away from set releases. The change costs
+  idle power only.
+- The AHB slave's stored direction only matters while a taken transfer waits to
+  be launched, which happens when a write is taken just after ``rst_fab_n`` while
+  the core side still ends an access from before the reset. With a pulse of at
+  least the 10-cycle minimum the core side has always ended by the release, so a
+  direction cleared to read in an idle cycle is never seen. A pulse of 1 or 2
+  cycles shows it, but the interface defines nothing for a reset shorter than its
+  minimum, so no run uses one.
+- A target's valid bit that survives ``rst_core_n`` never reaches the ports. The
+  tracker's use of it shows only in results, history words and centres of an
+  enabled target, the enable is cleared by the reset, and the host write that sets
+  the enable again also clears the valid bit.
+
 Reference model
 ---------------
 

@@ -82,9 +82,10 @@ review and S1 to S5 from the second.
        the middle of the east edge, every sink within 1.6 mm of its gate, 3.2 ns
        planned.
      - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
-       1.116 ns at the east gates), then ``make clock-report``. On the clock-tree
-       database (r06, r08) the gates meet 1.2 ns, but every region's insertion
-       misses 3.5 ns, which is open. The report has not run on a routed layout
+       1.116 ns at the east gates), then ``make clock-report``. The gates meet
+       1.2 ns on the routed layout, but every region's insertion misses 3.5 ns
+       (r08, r09), which is open. A trial with the clock stage's own region
+       trees reaches 3.42 to 3.50 ns before routing (r10)
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.

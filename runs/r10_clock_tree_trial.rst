@@ -5,8 +5,8 @@ The clock report misses its region limits on the routed layout (r08, r09): every
 region's latest sink is at 4.6 to 4.7 ns against 3.5 ns, and the regions spread
 by 0.97 ns against 0.6 ns. This trial reworks the region trees of
 ``flow/cts.tcl`` on the scan-stage database. It is kept on the branch
-``cts-trial`` (commit 8399aee) and is not part of the layout of r09, which was
-built with the clock stage of r06.
+``cts-trial`` (commits 8399aee and b00b42e) and is not part of the layout of r09,
+which was built with the clock stage of r06.
 
 Cause
 -----
@@ -90,17 +90,67 @@ database (min / mean / max / skew in ns):
 Setup after the stage is +0.332 ns at ss (r06: +0.209 ns) and hold +0.050 ns at
 ff, with 28 hold buffers. The stage took 721 s on four threads.
 
+Second pass
+-----------
+
+Balancing overshot in the first pass, because delay cells ahead of a root unload
+its gate, so the branch that set the target became faster after the others had
+been balanced to it. Balancing now works in rounds. Each round measures every
+branch again and builds, shortens or removes a delay chain per branch, and the
+target is the latest sink among the branches without a chain. A distant mid
+level takes 60% of the haul from its root, and that share counts in its load.
+Every clk_fab branch now counts, the two distant sinks included, and clk_fab is
+balanced per mid. The stage takes about 4.5 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - front min / mean / max
+     - 3.359 / 3.458 / 3.673
+     - 2.883 / 3.336 / 3.504
+   * - buf
+     - 3.500 / 3.603 / 3.764
+     - 3.087 / 3.293 / 3.422
+   * - lane
+     - 3.419 / 3.562 / 3.852
+     - 3.123 / 3.335 / 3.444
+   * - trk
+     - 3.398 / 3.502 / 3.642
+     - 3.186 / 3.352 / 3.478
+   * - skew across the regions
+     - 0.493
+     - 0.620
+   * - clk_adc max / skew
+     - 2.020 / 0.101
+     - 2.059 / 0.140
+   * - clk_fab max / skew
+     - 2.118 / 0.985
+     - 2.012 / 0.879
+   * - setup at ss, hold at ff (clk_core)
+     - +0.332 / +0.050
+     - +0.360 / +0.053
+
+The far trk branches, which carry no delay chain, end at 3.42 to 3.48 ns and set
+the target for the whole clock. On the slowest of them the gate takes 0.66 ns
+(8 roots), the root 0.64, the mid level 0.44, the tap level 0.25 and the leaf
+0.36 ns. The sdlclkp_4 slows by about 0.035 ns for each root it drives, so lighter
+roots lose what they gain.
+
 Open
 ----
 
-* Every region still misses 3.5 ns by 0.14 to 0.35 ns before routing adds its
-  0.3 to 0.4 ns. Delay cells ahead of a root unload its gate, so the branch that
-  set the target became faster after the others had been balanced to it, and
-  all ended 0.05 to 0.2 ns high.
-* The trk region's north-east group lies 1.7 to 2.3 mm from its gate. Gate,
-  haul and leaf levels take about 0.5, 1.1 and 0.9 ns after the gate's 1.1 ns,
-  so this structure has a floor near 3.6 ns there. The plan's budget of 0.8 ns
-  for the branch does not hold at that distance.
-* clk_fab's two distant sinks arrive 0.98 ns after the rest, because only
-  branches of at least 100 sinks set the balancing target.
+* The front region ends at 3.504 ns and the regions spread by 0.62 ns at the
+  clock stage, before routing adds its 0.3 to 0.4 ns. One front root of 67 sinks
+  spans 0.54 ns alone, and the rounds had not settled when they stopped.
+* The trk region's north-east group lies 1.7 to 2.3 mm from its gate, and the
+  plan's budget of 0.8 ns for the branch does not hold at that distance. With the
+  gates where the plan puts them, 3.2 ns at the clock stage is out of reach for
+  this tree.
+* clk_fab's skew stays at 0.88 ns. A delay cell ahead of a clkinv_16 mid drives
+  38 fF and adds far more delay than the balancing assumes, so its chains
+  overshot and were removed.
+* Two tree pins inside the front region exceed 0.75 ns of slew (0.82 ns).
 * Nothing of the trial was routed, and clock-pin slew at tt was not measured.

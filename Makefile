@@ -26,7 +26,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan cts groute route eco final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan cts groute route eco final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -114,6 +114,11 @@ check-floorplan: $(PLACE_DB)
 # A placed layout with one SRAM flipped must fail the check.
 check-floorplan-cases: $(PLACE_DB)
 	$(OPENROAD) tests/cases/flipped_sram.tcl && ! CHECK_LAYOUT=$(FLOW_DIR)/cases/flipped_sram.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# The final layout with a met2 wire in the keep-out and a met5 signal wire must fail.
+check-floorplan-final-cases: $(FINAL_DB)
+	$(OPENROAD) tests/cases/stray_wires.tcl && ! CHECK_LAYOUT=$(FLOW_DIR)/cases/stray_wires.odb \
+	  CHECK_REPORT=$(FLOW_DIR)/final/utilization.txt CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
 
 # A four-state run of the RTL from X: no control output may be unknown after
 # reset, and the same run without rst_core_n must fail.

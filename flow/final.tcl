@@ -1,8 +1,25 @@
-read_db build/flow/eco/maluku_fsi.odb
+# FINAL_FROM names an earlier stage to finish instead of the ECO (route).
+set source_stage eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set source_stage $::env(FINAL_FROM)
+}
+read_db build/flow/$source_stage/maluku_fsi.odb
 source flow/setup.tcl
 
 set out_dir $flow_dir/final
 file mkdir $out_dir
+
+# FILL
+set block [ord::get_db_block]
+set fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill
+  }
+}
+if {$fill == 0} {
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+}
 
 # SUPPLY PINS
 # The branch roots of the clock stage were marked dont_touch before

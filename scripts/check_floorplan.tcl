@@ -107,6 +107,7 @@ proc in_keepout {box} {
   return [expr {[$box xMin] < [$die xMin] + $keepout && [$box yMin] < [$die yMin] + $keepout}]
 }
 set intruders {}
+set decoder [odb::dbWireDecoder]
 foreach row [$block getRows] {
   if {[in_keepout [$row getBBox]]} {
     lappend intruders "row [$row getName]"
@@ -126,11 +127,21 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Routed wires are judged by their points, since a wire's bounding box does not
+  # reach Tcl.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [in_keepout $box]} {
-      lappend intruders "wire of [$net getName]"
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      set layer [$decoder getLayer]
+      if {$x < [$die xMin] + $keepout && $y < [$die yMin] + $keepout && $layer ne "NULL" && [$layer getName] in {met1 met2 met3}} {
+        lappend intruders "[$layer getName] wire of [$net getName]"
+        break
+      }
     }
   }
 }
@@ -314,11 +325,12 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    set layer [$shape getTechLayer]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} {
+      continue
+    }
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       lappend above "net [$net getName] on [$layer getName]"
       break

@@ -123,6 +123,12 @@ if [ "$run" = "$out/run" ]; then
         echo "empty model for $cell ($instances instances)"
     done
 
+    # Half a million fill and tap instances crash Verilator, so the simulated copy
+    # of the netlist leaves out every instance without a connected pin.
+    simulated=$build/netlist.v
+    grep -vE "^[[:space:]]*sky130_fd_sc_hd__[A-Za-z0-9_]+[[:space:]]+[^[:space:]]+[[:space:]]*\([[:space:]]*\)[[:space:]]*;" "$netlist" > "$simulated" \
+        || fail "cannot copy $netlist"
+
     tb=tb/maluku_fsi_tb.sv
     header=$(grep -n '^module maluku_fsi_tb' $tb | cut -d: -f1)
     instance=$(grep -n -E '^\s*maluku_fsi\s+dut\s*\(' $tb | cut -d: -f1)
@@ -142,7 +148,7 @@ tracing_off -file "*/maluku_fsi_tb.sv" -lines $((instance_end + 1))-$(wc -l < $t
 EOF
 
     sources=("$PWD/$build/liberty_cells.v" "$PWD/scripts/idle_power_cells.v" "$PWD/$physical" "$PWD/sim/$sram.v"
-             "$(realpath "$netlist")" "$PWD/tb/maluku_fsi_scene.sv" "$PWD/$tb"
+             "$PWD/$simulated" "$PWD/tb/maluku_fsi_scene.sv" "$PWD/$tb"
              "$PWD/scripts/idle_power_bench.sv" "$PWD/scripts/idle_power_main.cpp")
     stamp=$(cat "$build/trace.vlt" "${sources[@]}" | sha1sum | cut -d' ' -f1)
     if [ -x "$build/obj/bench" ] && [ "$(cat "$build/stamp" 2> /dev/null)" = "$stamp" ]; then
@@ -150,9 +156,11 @@ EOF
     else
         rm -rf "$build/obj" "$build/stamp"
         step_start=$SECONDS
+        # On the routed netlist Verilator's variable localization stops with an
+        # internal error in the testbench (V3Localize), so it is switched off.
         verilator --cc --exe --timing --trace-vcd --trace-underscore --timescale 1ns/1ps \
             -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-            --x-initial unique --x-assign unique --output-split 20000 \
+            --x-initial unique --x-assign unique --output-split 20000 -fno-localize \
             --top-module idle_power_bench --Mdir "$build/obj" -o bench \
             "$build/trace.vlt" "${sources[@]}" > "$build/verilate.log" 2>&1 \
             || fail "verilator: $(grep -m1 '%Error' "$build/verilate.log")"

@@ -38,6 +38,7 @@ step floorplan make check-floorplan
 step floorplan_final env CHECK_LAYOUT=build/flow/final/maluku_fsi.odb CHECK_REPORT=build/flow/final/utilization.txt \
     CHECK_STAGE=final openroad -exit -no_init scripts/check_floorplan.tcl
 step floorplan_bad_input make check-floorplan-cases
+step floorplan_final_bad_input make check-floorplan-final-cases
 step clock_report make clock-report
 step clock_report_bad_input make clock-report-cases
 step shift make shift-sim

@@ -129,12 +129,14 @@ four-state-cases:
 	tests/cases/four_state_no_reset.sh
 
 # Trunk, region and local tree figures at ss on the final layout, and two
-# broken copies of it (an ungated flop, a region behind two gates) that must fail.
+# broken copies of the trunk stage (an ungated flop, a region behind two gates)
+# that must fail. On a routed copy a moved clock pin has no wire, so the report
+# stops on the missing parasitics before it judges the one-gate rule.
 clock-report: $(FINAL_DB) $(SRAM_VIEWS)
 	CLOCK_DB=$(FINAL_DB) CLOCK_OUT=build/clock_report/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
 
-clock-report-cases: $(FINAL_DB) $(SRAM_VIEWS)
-	CLOCK_DB=$(FINAL_DB) $(OPENROAD) tests/cases/clock_report_bad.tcl
+clock-report-cases: $(TRUNK_DB) $(SRAM_VIEWS)
+	$(OPENROAD) tests/cases/clock_report_bad.tcl
 
 # Standard-cell power in the workload's RUN-clear window against its full-load
 # window, on the final netlist with parasitics extracted at ss; the same windows

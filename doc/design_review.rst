@@ -93,8 +93,10 @@ review and S1 to S5 from the second.
      - Each such pin is driven by a register or strong buffer beside it. The SDC
        sets its own limit and the Liberty figure is listed as a macro pin limit.
      - ss transition report on the SRAM pins after the scan stage's repair
-       (run r05: 0 pins over 0.10 ns, from 134). The electrical check of
-       sign-off needs the routed layout and has not run
+       (run r05: 0 pins over 0.10 ns, from 134). On the final layout sign-off's
+       electrical check holds the 220 pins to the SDC's 0.75 ns and passes them,
+       but 5 of them exceed the flow's own 0.10 ns after routing (up to 0.34 ns
+       at wmask0[2] of u_sram_c3_s0), which is open (r09)
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

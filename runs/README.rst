@@ -5,7 +5,8 @@ Every run of the flow that decided something is listed here, failed ones too.
 Slack is setup slack of clk_core at ss (ss_100C_1v60) with 5% derates, 0.40 ns of
 uncertainty and scan flops in, from placement-estimated parasitics and ideal
 clocks. Area is standard-cell area from synthesis, without the SRAMs
-(2.845 mm2). The pictures are written by ``flow/place.tcl`` and ``flow/cts.tcl``.
+(2.845 mm2). The pictures are written by ``flow/place.tcl``, ``flow/cts.tcl`` and
+``scripts/layout_picture.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +75,24 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 
      - 0 router violations, 94 antenna nets
      - 75,321 logic cells
+   * - :doc:`r09_eco_and_signoff`
+     - 0d7cffb
+     - ECO route not finished; final layout from the route stage with fill, GDS, whole sign-off run
+     - +0.423 extracted
+     - 0
+     - +0.020 (ff)
+     - 
+     - 0 router violations, DRC clean, LVS clean, 94 antenna nets
+     - 154,287 cells with taps, 0.781 mm2
+   * - :doc:`r10_clock_tree_trial`
+     - b00b42e (branch cts-trial)
+     - clock trees only, own region trees
+     - +0.36
+     - 0
+     - +0.053 (ff)
+     - not routed
+     - not routed
+     - 3.42 to 3.50 ns region insertion
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

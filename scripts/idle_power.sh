@@ -156,11 +156,9 @@ EOF
     else
         rm -rf "$build/obj" "$build/stamp"
         step_start=$SECONDS
-        # On the routed netlist Verilator's variable localization stops with an
-        # internal error in the testbench (V3Localize), so it is switched off.
         verilator --cc --exe --timing --trace-vcd --trace-underscore --timescale 1ns/1ps \
             -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-            --x-initial unique --x-assign unique --output-split 20000 -fno-localize \
+            --x-initial unique --x-assign unique --output-split 20000 \
             --top-module idle_power_bench --Mdir "$build/obj" -o bench \
             "$build/trace.vlt" "${sources[@]}" > "$build/verilate.log" 2>&1 \
             || fail "verilator: $(grep -m1 '%Error' "$build/verilate.log")"

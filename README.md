@@ -11,36 +11,38 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. It has been carried through scan stitching, clock trees,
-global and detailed routing. Detailed routing ended with no violations, and
-sign-off's timing checks pass on that database in both modes at every corner.
-The post-route antenna rounds, fill, the final database and the GDS had not
-finished when the last run stopped, so the whole sign-off run has not been made.
-The picture shows the clock-tree database. The table gives the targets and what
-has been measured so far; [runs/README.rst](runs/README.rst) lists every run, and
+The design is **not signed off**. It has been carried through scan stitching,
+clock trees, global and detailed routing, fill and the GDS, and the whole
+sign-off run has been made on that layout (runs/r09). Timing, power, IR drop,
+routing, LVS and the function checks pass. Antennas, slew and port buffers,
+clock-pin slew, the RTL proof and the clock tree's region limits are open. The
+ECO stage that repairs the first three had not finished routing, so the final
+layout is the route stage's database with fill, shown in the picture with its
+signal wires (`scripts/layout_picture.tcl`). The table gives the targets and what has been measured;
+[runs/README.rst](runs/README.rst) lists every run, and
 [signoff/pending](signoff/pending) every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r08 |
-| testbench on RTL, synthesized and scan netlists | every run passes | 12 of 12 on RTL; gatesim 24 of 24 | r08 |
-| coverage of lines and branches | 90% | passes | r08 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 19 | r08, r03 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r09 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r09 |
+| coverage of lines and branches | 90% | 99.47% / 98.95% | r09 |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r09 |
 | four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the scan netlist; not yet run on a final netlist | r05 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r09 |
 | SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over (was 134) | r05 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.65% placed; 46.4% after the clock trees (OpenROAD's report); final not measured | r02, r06 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.44 / 0.95 / 1.04 / 1.04 ns (front, buf, lane, trk), extracted | r08 |
-| region insertion, latest sink (ss) | 3.5 ns | 4.59 to 4.70 ns, extracted | r08 |
-| skew across the four regions (ss) | 0.6 ns | 0.97 ns, extracted | r08 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.40 / 0.47 and 1.78 / 0.39 ns, extracted | r08 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.423 ns, hold +0.020 ns, extracted from the detailed-route database | r08 |
-| idle standard-cell power ratio | 15% | 2.6% on the placed netlist without extraction; routed not measured | r08 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | not measured (no final layout) |  |
-| router violations, opens, shorts | 0 | 0 after 33 detailed-route iterations (124 minutes on eight threads) | r07, r08 |
-| antennas (sign-off's check) | 0 nets | 94 nets before post-route repair | r08 |
-| clock pin slew at tt | 150 ps | 7 of 8,863 pins over, worst 168 ps | r08 |
-| DRC, LVS | clean | not run (no GDS yet) | |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.65% placed; 46.56% on the final layout, fill left out | r02, r09 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.44 / 0.95 / 1.04 / 1.04 ns (front, buf, lane, trk), extracted | r09 |
+| region insertion, latest sink (ss) | 3.5 ns | 4.59 to 4.70 ns, extracted; 3.42 to 3.50 ns before routing in a trial | r09, r10 |
+| skew across the four regions (ss) | 0.6 ns | 0.97 ns, extracted; 0.62 ns before routing in a trial | r09, r10 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.40 / 0.47 and 1.78 / 0.39 ns, extracted | r09 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | pass (setup +0.423 ns, hold +0.020 ns) | r09 |
+| idle standard-cell power ratio | 15% | 2.6% on the placed netlist without extraction; the final netlist stops Verilator | r08, r09 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69%, 126 mW in all | r09 |
+| router violations, opens, shorts | 0 | 0 | r09 |
+| antennas (sign-off's check) | 0 nets | 94 nets | r09 |
+| clock pin slew at tt | 150 ps | 7 of 8,863 pins over, worst 168 ps | r09 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r09 |
 
 ## RTL freeze
 
@@ -87,10 +89,18 @@ routing shared the machine (about 30 minutes alone).
 
 rebuilds every result from the committed files to GDS (`make final`), then runs
 `signoff run signoff/maluku_fsi.toml` and the project's own checks on the final
-layout: the floorplan check (utilization, keep-out, pins, macros), the clock
-report (`scripts/clock_report.tcl`), the shift simulation through all 12 chains,
-the four-state simulation, the idle-power ratio, and the failing case of each.
-It writes `build/signoff_run.txt`. It has not yet run to the end, so no duration is given.
+layout: the floorplan check on the placed and the final layout, the clock report
+(`scripts/clock_report.tcl`), the shift simulation through all 12 chains, the
+four-state simulation, the idle-power ratio, and the failing case of each. It
+writes `build/signoff_run.txt`.
+
+It has not yet run end to end in one invocation. The stages were run one at a
+time from the same scripts: placement took 30 to 44 minutes on four threads,
+scan 4, clock trees 10, and detailed routing 124 minutes on eight threads
+(runs/r07). The ECO stage's full route had not ended after more than four hours
+(runs/r09), so the final layout of r09 was made with `FINAL_FROM=route
+openroad -exit -no_init flow/final.tcl`. The whole sign-off run on it took 33
+minutes on ten cores at commit 0d7cffb.
 
 ## Layout of the repository
 

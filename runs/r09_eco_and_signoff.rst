@@ -155,4 +155,11 @@ Open
   net splitting, repair with extracted parasitics) happen before detailed
   routing, since a routed database cannot be routed again incrementally here.
 * Antennas, slew, port buffers and the SRAM output capacitance stay open until
-  then. The clock report's region limits need the trees of r10.
+  then. Five SRAM address and mask pins of the sweep buffer's column 3 are over
+  the flow's own 0.10 ns after routing (up to 0.34 ns at ss), though within the
+  SDC's 0.75 ns that sign-off holds them to.
+* The clock report's region limits need the trees of r10.
+* The rtl proof needs registers that synthesis keeps apart, or a proof that
+  pairs merged registers.
+* The idle-power ratio has no figure on the routed netlist until the Verilator
+  fault is avoided.

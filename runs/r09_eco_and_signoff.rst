@@ -115,7 +115,10 @@ as a matching gap rather than a difference, but it stays open until synthesis
 keeps those registers apart or the proof closes.
 
 After the pending rows were renewed, the run was repeated without ``--record``
-(SECOND).
+and ended in SIGNOFF OPEN: 26 checks passed, and rtl, antenna, clocks and
+electrical are open, as listed in ``signoff/pending``. Its check lines are in
+``runs/r09_signoff_summary.txt``, and ``record`` found the figures within 2% of
+``runs/signoff.csv``.
 
 The project's own checks
 ------------------------

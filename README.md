@@ -13,8 +13,8 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**. It has been carried through scan stitching,
 clock trees, global and detailed routing, fill and the GDS, and the whole
-sign-off run has been made on that layout (runs/r09). Timing, power, IR drop,
-routing, LVS and the function checks pass. Antennas, slew and port buffers,
+sign-off run has been made on that layout (runs/r09). It ends in SIGNOFF OPEN:
+timing, power, IR drop, routing, DRC, LVS and the function checks pass. Antennas, slew and port buffers,
 clock-pin slew, the RTL proof and the clock tree's region limits are open. The
 ECO stage that repairs the first three had not finished routing, so the final
 layout is the route stage's database with fill, shown in the picture with its

@@ -34,6 +34,12 @@ hierarchy -check -top $design
 # each macro), and flat synthesis would merge every copy into one flop. Dead and
 # constant flops are removed first, then every remaining flop is kept.
 yosys proc
+# Arrays of registers become one flop per element bit here, named as the RTL
+# names them (name[element][bit]). Left to the memory passes, words are widened
+# (eight 16-bit delay-line words into two 64-bit ones), and their flops then
+# carry names that match no RTL register (runs/r11).
+memory_collect
+memory_map
 flatten
 opt_expr
 opt_clean

@@ -101,8 +101,8 @@ fi
 # into models at run time. The testbench is traced only where it instantiates the block,
 # because tracing the rest of it stops Verilator with an internal error.
 if [ "$run" = "$out/run" ]; then
-    build=$out/bench
-    mkdir -p "$build" "$run"
+    mkdir -p "$out/bench" "$run"
+    build=$(realpath "$out/bench")
     rm -f "$run"/*
 
     yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir -ignore_miss_data_latch $cell_lib; write_verilog -noattr $build/liberty_cells.body.v" \
@@ -147,18 +147,22 @@ tracing_off -file "*/maluku_fsi_tb.sv" -lines $((header + 1))-$((instance - 1))
 tracing_off -file "*/maluku_fsi_tb.sv" -lines $((instance_end + 1))-$(wc -l < $tb)
 EOF
 
-    sources=("$PWD/$build/liberty_cells.v" "$PWD/scripts/idle_power_cells.v" "$PWD/$physical" "$PWD/sim/$sram.v"
-             "$PWD/$simulated" "$PWD/tb/maluku_fsi_scene.sv" "$PWD/$tb"
+    sources=("$build/liberty_cells.v" "$PWD/scripts/idle_power_cells.v" "$physical" "$PWD/sim/$sram.v"
+             "$simulated" "$PWD/tb/maluku_fsi_scene.sv" "$PWD/$tb"
              "$PWD/scripts/idle_power_bench.sv" "$PWD/scripts/idle_power_main.cpp")
-    stamp=$(cat "$build/trace.vlt" "${sources[@]}" | sha1sum | cut -d' ' -f1)
+    # Gate optimization is turned off. Verilator 5.046 folds the hold buffers on the
+    # block's inputs into the testbench's forked drivers, then puts one of their trace
+    # activity flags outside any function and stops in V3Localize.
+    flags=(--cc --exe --timing --trace-vcd --trace-underscore --timescale 1ns/1ps -fno-gate
+           -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
+           --x-initial unique --x-assign unique --output-split 20000)
+    stamp=$({ echo "${flags[*]}"; cat "$build/trace.vlt" "${sources[@]}"; } | sha1sum | cut -d' ' -f1)
     if [ -x "$build/obj/bench" ] && [ "$(cat "$build/stamp" 2> /dev/null)" = "$stamp" ]; then
         echo "bench is up to date"
     else
         rm -rf "$build/obj" "$build/stamp"
         step_start=$SECONDS
-        verilator --cc --exe --timing --trace-vcd --trace-underscore --timescale 1ns/1ps \
-            -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-            --x-initial unique --x-assign unique --output-split 20000 \
+        verilator "${flags[@]}" \
             --top-module idle_power_bench --Mdir "$build/obj" -o bench \
             "$build/trace.vlt" "${sources[@]}" > "$build/verilate.log" 2>&1 \
             || fail "verilator: $(grep -m1 '%Error' "$build/verilate.log")"

@@ -83,14 +83,22 @@ $(ROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
-$(ECO_DB): $(ROUTE_DB) flow/setup.tcl flow/eco.tcl constraints/func.sdc
+# ECO on the routed database with extracted parasitics. It is not part of the
+# chain to the GDS: read back from the database, the routed wires give the router
+# about 4,600 violations that it does not clear (runs/r11).
+# Extraction runs in sessions of its own, since it rewrites the wires it reads.
+$(FLOW_DIR)/eco/route_%.spef: $(ROUTE_DB) flow/setup.tcl flow/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_RULES=$* $(OPENROAD) flow/extract.tcl > $(@D)/extract_$*.log 2>&1 || (tail -20 $(@D)/extract_$*.log; exit 1)
+
+$(ECO_DB): $(ROUTE_DB) $(FLOW_DIR)/eco/route_max.spef $(FLOW_DIR)/eco/route_min.spef flow/setup.tcl flow/eco.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 
 # The layout is streamed by the flow's own DEF merge, with the cell and SRAM
 # layouts from the kit. The technology file's LEF paths count from the DEF's
 # folder, so it is made there.
-$(FINAL_DB): $(ECO_DB) flow/final.tcl
+$(FINAL_DB): $(ROUTE_DB) flow/final.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 

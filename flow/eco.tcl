@@ -1,9 +1,6 @@
-# ECO on the routed database: port buffers, design repair with extracted
-# parasitics, clock-pin slew, supply pins of the branch roots, then an
-# incremental route, post-route antenna rounds and fill.
 read_db build/flow/route/maluku_fsi.odb
 source flow/setup.tcl
-set_thread_count 8
+set_thread_count 12
 
 set block [ord::get_db_block]
 set out_dir $flow_dir/eco
@@ -23,17 +20,11 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # PARASITICS
-# Every net is extracted from its routed wires with the kit's rules: max for
-# the slow and typical corners, min for the fast one. No estimate is made,
-# since it would replace the extracted values on every net.
-set rules_dir_rcx $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
+# Extracted from the routed database in sessions of their own (flow/extract.tcl):
+# max rules for the slow and typical corners, min for the fast one.
 foreach {rules spef_corners} [list max [list $slow_corner tt_025C_1v80] min [list $fast_corner]] {
-  set spef $out_dir/before_$rules.spef
-  extract_parasitics -ext_model_file $rules_dir_rcx/rules.openrcx.sky130A.$rules.calibre
-  write_spef $spef
   foreach corner $spef_corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $out_dir/route_$rules.spef
   }
 }
 tee -file $out_dir/before.txt {report_wns}
@@ -65,184 +56,6 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-
-# PORT BUFFERS
-# Each signal port meets a single buffer (diodes aside). Ports whose buffer the
-# earlier repairs removed get a buf_2 beside the pin.
-proc is_buffer {master_name} {
-  return [regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_[0-9]+$} $master_name]
-}
-set clock_ports {clk_core clk_adc clk_fab}
-set port_buffers 0
-set dbu [$block getDbUnitsPerMicron]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set cells {}
-  foreach iterm [$net getITerms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {![string match *__diode_* $master_name]} {
-      lappend cells $master_name
-    }
-  }
-  if {[llength $cells] == 0} {
-    continue
-  }
-  if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
-    continue
-  }
-  # Beside the pin, 10 um inside the core edge that the pin sits on.
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set core [$block getCoreArea]
-  set inset [expr {10 * $dbu}]
-  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-  set port_name [$bterm getName]
-  set name port_buf_[regsub -all {[^A-Za-z0-9]} $port_name _]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$net getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
-  incr port_buffers
-}
-puts "port buffers inserted: $port_buffers"
-
-# CLOCK SLEW
-# Design repair leaves clock nets alone, and every slow clock net already has a
-# clkbuf_16 driver, so the wire is cut instead. A net is slow when a flop or
-# SRAM clock pin sees over 0.20 ns at ss (150 ps at tt is about 0.23 ns at
-# ss) or a buffer sees over 0.70 ns. Its loads are grouped within 300 um; each
-# group over 400 um from the driver gets a clkbuf_16 at its centre, with
-# repeaters every 700 um back towards the driver.
-set cluster_um 300.0
-set near_um 400.0
-set repeat_um 700.0
-set clock_buffers 0
-
-proc pin_xy {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc clock_buffer {net_name load_pins x y} {
-  set name clock_repeat_$::clock_buffers
-  incr ::clock_buffers
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $net_name] -load_pins $load_pins \
-    -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name $name -net_name ${name}_net
-  # The tool may rename the buffer, so it is found from a load.
-  set net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
-  $net setSigType CLOCK
-  return [[$net getFirstOutput] getInst]
-}
-
-set slow_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sta_net [get_nets [$net getName]]
-  if {[llength [get_pins -quiet -of_objects $sta_net -filter "direction == output"]] != 1} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
-    set load_master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match *__diode_* $load_master]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    set sink [expr {![regexp {__(clkbuf|clkdlybuf4s|buf|dlclkp|sdlclkp|clkinv|inv)} $load_master]}]
-    if {$slew > 0.70 || ($sink && $slew > 0.20)} {
-      lappend slow_nets [list [$net getName] $slew]
-      break
-    }
-  }
-}
-puts "slow clock nets: [llength $slow_nets]"
-
-foreach entry $slow_nets {
-  lassign $entry net_name slew
-  set sta_net [get_nets $net_name]
-  lassign [pin_xy [get_pins -of_objects $sta_net -filter "direction == output"]] driver_x driver_y
-  set loads {}
-  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
-    if {![string match *__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend loads [list $pin {*}[pin_xy $pin]]
-    }
-  }
-  set all_loads $loads
-  set groups 0
-  while {[llength $loads] > 0} {
-    # Farthest load from the driver seeds the group.
-    set seed_index 0
-    set seed_distance -1
-    foreach load $loads index [lsearch -all $loads *] {
-      set distance [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}]
-      if {$distance > $seed_distance} {
-        set seed_distance $distance
-        set seed_index $index
-      }
-    }
-    lassign [lindex $loads $seed_index] - seed_x seed_y
-    set group {}
-    set rest {}
-    foreach load $loads {
-      if {abs([lindex $load 1] - $seed_x) + abs([lindex $load 2] - $seed_y) <= $cluster_um * $dbu} {
-        lappend group $load
-      } else {
-        lappend rest $load
-      }
-    }
-    set loads $rest
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $group {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= $near_um * $dbu} {
-      continue
-    }
-    set pins {}
-    foreach load $group {
-      lappend pins [lindex $load 0]
-    }
-    set buffer [clock_buffer $net_name $pins $x $y]
-    incr groups
-    while {$distance > $repeat_um * $dbu} {
-      set step [expr {$repeat_um * $dbu / $distance}]
-      set x [expr {$x + ($driver_x - $x) * $step}]
-      set y [expr {$y + ($driver_y - $y) * $step}]
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      set buffer [clock_buffer $net_name [get_pins [$buffer getName]/A] $x $y]
-    }
-  }
-  # A compact net that is slow from its load alone has its farther half split off.
-  if {$groups == 0 && [llength $all_loads] > 1} {
-    set ranked {}
-    foreach load $all_loads {
-      lappend ranked [list [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}] {*}$load]
-    }
-    set ranked [lsort -real -decreasing -index 0 $ranked]
-    set half [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $half {
-      lappend pins [lindex $load 1]
-      set sum_x [expr {$sum_x + [lindex $load 2]}]
-      set sum_y [expr {$sum_y + [lindex $load 3]}]
-    }
-    clock_buffer $net_name $pins [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
-    incr groups
-  }
-  puts "clock net $net_name ([format %.3f $slew] ns): $groups groups buffered"
-}
-puts "clock buffers added: $clock_buffers"
 
 # DESIGN REPAIR
 repair_design -slew_margin 10 -cap_margin 10
@@ -296,15 +109,48 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# The router misreads its own wires when it reads them back from the database:
-# paths are joined across a zero extension (DRT-1010, non-orthogonal wire) and
-# the first iteration found 624,000 shorts and spacing errors on untouched nets.
-# Every signal net is therefore routed again from its guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set touched [$net getName] $net
+# A cell near a new or resized one can lose the access point that its routed
+# pins used, and the router then stops on that untouched net (DRT-1231). The
+# signal nets of every cell within 5 um, in the same row or the rows above and
+# below, are routed again as well.
+set rows [dict create]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  dict lappend rows [$bbox yMin] [list [$bbox xMin] [$bbox xMax] $inst]
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$bbox xMin] [$bbox yMin] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed_boxes [list [$bbox xMin] [$bbox xMax] [$bbox yMin]]
   }
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set near [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+foreach box $changed_boxes {
+  lassign $box low high y
+  foreach row_y [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
+    if {![dict exists $rows $row_y]} {
+      continue
+    }
+    foreach cell [dict get $rows $row_y] {
+      if {[lindex $cell 1] < $low - $near || [lindex $cell 0] > $high + $near} {
+        continue
+      }
+      foreach iterm [[lindex $cell 2] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "ECO: $neighbours nets of nearby cells added"
 
 set destroyed 0
 dict for {name net} $touched {
@@ -321,8 +167,31 @@ global_connect
 write_db $out_dir/${design}_placed.odb
 
 # DETAILED ROUTE
+# The router can still stop on a pin of an untouched net whose access point it
+# no longer finds (DRT-1231). That net loses its wire and the route is run
+# again, at most ten times.
 set route_args [list -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+set attempts 0
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set failed_pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $failed_pins] == 0 || [incr attempts] > 10} {
+    error "detailed route: $message"
+  }
+  foreach {- pin_name} $failed_pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "detailed route: pin $pin_name has no access point and its net is already unrouted"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "ECO: net [$net getName] unrouted for pin $pin_name"
+  }
+}
+unset route_log
 write_db $out_dir/${design}_routed.odb
 
 # ANTENNAS

@@ -1,5 +1,5 @@
-# FINAL_FROM names an earlier stage to finish instead of the ECO (route).
-set source_stage eco
+# FINAL_FROM names another stage to finish instead of the route stage (eco).
+set source_stage route
 if {[info exists ::env(FINAL_FROM)]} {
   set source_stage $::env(FINAL_FROM)
 }

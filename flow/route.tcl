@@ -1,6 +1,6 @@
 read_db build/flow/groute/maluku_fsi.odb
 source flow/setup.tcl
-set_thread_count 8
+set_thread_count 12
 
 set block [ord::get_db_block]
 set out_dir $flow_dir/route
@@ -32,4 +32,18 @@ write_db $out_dir/${design}_antenna.odb
 set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+write_db $out_dir/${design}_detailed.odb
+
+# ANTENNA ROUNDS
+# The routed wires break the rule on about a hundred nets where the global
+# routes broke it on two, so diodes are added and the router run again in this
+# session until its own check is clean.
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  detailed_route {*}$route_args
+  incr rounds
+}
+tee -file $out_dir/antenna.txt {check_antennas}
+puts "antenna rounds: $rounds"
 write_db $out_dir/$design.odb

@@ -5,7 +5,7 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
 
-set_thread_count 4
+set_thread_count 8
 
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd

@@ -93,6 +93,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - not routed
      - not routed
      - 3.42 to 3.50 ns region insertion
+   * - :doc:`r11_rebuild`
+     - 84d7dc6
+     - synthesis with RTL register names to GDS, repairs before routing, antenna rounds, whole sign-off run
+     - +0.412 extracted
+     - 0
+     - -0.015 (ff)
+     - 379 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - 79,160 cells after synthesis
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

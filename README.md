@@ -13,36 +13,36 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**. It has been carried through scan stitching,
 clock trees, global and detailed routing, fill and the GDS, and the whole
-sign-off run has been made on that layout (runs/r09). It ends in SIGNOFF OPEN:
-timing, power, IR drop, routing, DRC, LVS and the function checks pass. Antennas, slew and port buffers,
-clock-pin slew, the RTL proof and the clock tree's region limits are open. The
-ECO stage that repairs the first three had not finished routing, so the final
-layout is the route stage's database with fill, shown in the picture with its
-signal wires (`scripts/layout_picture.tcl`). The table gives the targets and what has been measured;
-[runs/README.rst](runs/README.rst) lists every run, and
-[signoff/pending](signoff/pending) every open item.
+sign-off run has been made on that layout (runs/r11). It ends in SIGNOFF OPEN with 26 checks passed.
+The RTL proof, antennas, timing setup, power, IR drop, routing, DRC, LVS and the
+function checks pass. Open are 28 slew pins, one hold endpoint at ff short by
+0.015 ns, clk_core's port skew (0.636 ns against 0.5 ns), three clock pins over
+150 ps at tt, and the clock tree's region limits. The final layout is the route stage's database with fill, shown in the
+picture with its signal wires (`scripts/layout_picture.tcl`). The table gives
+the targets and what has been measured; [runs/README.rst](runs/README.rst) lists
+every run, and [signoff/pending](signoff/pending) every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r09 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r09 |
-| coverage of lines and branches | 90% | 99.47% / 98.95% | r09 |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r09 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r11 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r11 |
+| coverage of lines and branches | 90% | 99.47% / 98.95% | r11 |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r11 |
 | four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r09 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r11 |
 | SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over (was 134) | r05 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.65% placed; 46.56% on the final layout, fill left out | r02, r09 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.44 / 0.95 / 1.04 / 1.04 ns (front, buf, lane, trk), extracted | r09 |
-| region insertion, latest sink (ss) | 3.5 ns | 4.59 to 4.70 ns, extracted; 3.42 to 3.50 ns before routing in a trial | r09, r10 |
-| skew across the four regions (ss) | 0.6 ns | 0.97 ns, extracted; 0.62 ns before routing in a trial | r09, r10 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.40 / 0.47 and 1.78 / 0.39 ns, extracted | r09 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | pass (setup +0.423 ns, hold +0.020 ns) | r09 |
-| idle standard-cell power ratio | 15% | 2.6% on the placed netlist without extraction; the final netlist stops Verilator | r08, r09 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69%, 126 mW in all | r09 |
-| router violations, opens, shorts | 0 | 0 | r09 |
-| antennas (sign-off's check) | 0 nets | 94 nets | r09 |
-| clock pin slew at tt | 150 ps | 7 of 8,863 pins over, worst 168 ps | r09 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r09 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.64% on the final layout, fill left out | r11 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.46 / 1.03 / 1.04 / 1.04 ns (front, buf, lane, trk), extracted | r11 |
+| region insertion, latest sink (ss) | 3.5 ns | 4.67 to 5.23 ns, extracted; 3.41 to 3.50 ns before routing in a trial | r11, r10 |
+| skew across the four regions (ss) | 0.6 ns | 1.80 ns, extracted; 0.39 ns before routing in a trial | r11, r10 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.39 / 0.18 and 1.73 / 0.25 ns, extracted | r11 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.412 ns; hold misses by 0.015 ns on one endpoint at ff | r11 |
+| idle standard-cell power ratio | 15% | 2.70% on the final netlist, extracted at ss | r11 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.70%, 127 mW in all | r11 |
+| router violations, opens, shorts | 0 | 0 | r11 |
+| antennas (sign-off's check) | 0 nets | 0 | r11 |
+| clock pin slew at tt | 150 ps | 3 of 8,893 pins over, worst 163 ps | r11 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r11 |
 
 ## RTL freeze
 
@@ -54,7 +54,7 @@ simulation on the scan database. It measures:
 | figure | value |
 |---|---|
 | zoom lanes | 6 |
-| cells after synthesis | 79,073 in the synthesis log of r01; sign-off's synth_cells reads 79,063 |
+| cells after synthesis | 79,073 in the synthesis log of r01; 79,160 since r11, where register arrays are mapped to flops before the memory passes |
 | standard-cell area after synthesis | 0.523 mm2, 0.578 mm2 at scan-flop size with taps |
 | core for 45% at 3:2 | 3,417.8 x 2,279.4 um |
 | die | 3,438.0 x 2,301.1 um |
@@ -94,13 +94,15 @@ layout: the floorplan check on the placed and the final layout, the clock report
 four-state simulation, the idle-power ratio, and the failing case of each. It
 writes `build/signoff_run.txt`.
 
-It has not yet run end to end in one invocation. The stages were run one at a
-time from the same scripts: placement took 30 to 44 minutes on four threads,
-scan 4, clock trees 10, and detailed routing 124 minutes on eight threads
-(runs/r07). The ECO stage's full route had not ended after more than four hours
-(runs/r09), so the final layout of r09 was made with `FINAL_FROM=route
-openroad -exit -no_init flow/final.tcl`. The whole sign-off run on it took 33
-minutes on ten cores at commit 0d7cffb.
+It has not yet run end to end in one invocation. The stages of r11 were run one
+at a time from the same scripts at commit 84d7dc6: synthesis took 1 minute,
+floorplan to scan 42 minutes on eight threads, clock trees 9, global route with
+repair 16, and the route stage 62 minutes on twelve threads. The final
+stage and the GDS took 1 minutes and the whole sign-off run
+32 minutes on ten cores. `make eco` (flow/extract.tcl and
+flow/eco.tcl) repairs a routed database on extracted parasitics, but it is not
+part of the chain, because the router does not converge on a routed database
+read back from disk (runs/r11).
 
 ## Layout of the repository
 

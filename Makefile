@@ -71,7 +71,7 @@ $(SCAN_DB): $(TRUNK_DB) flow/setup.tcl flow/scan.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
 
-$(CTS_DB): $(SCAN_DB) flow/setup.tcl flow/cts.tcl constraints/func.sdc
+$(CTS_DB): $(SCAN_DB) flow/setup.tcl flow/cts.tcl flow/region_trees.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
 

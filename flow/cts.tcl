@@ -43,7 +43,53 @@ $adc_buffer setPlacementStatus PLACED
 puts "clk_adc: [llength $adc_flops] ungated flops moved to clk_adc_flops"
 global_connect
 
+# DISTANT CLK_FAB FLOPS
+# The placer put the two flops of the rst_core_n synchronizer into clk_fab
+# (u_sync_core_reset_fab) at the west of the core, 2.9 mm west and 0.75 mm
+# south of the median clk_fab flop, near clk_fab's pin in the north-east. Their branch alone then
+# reached 1.27 ns of slew and 2.25 ns of insertion, 0.64 ns behind the other
+# clk_fab sinks. Their input is asynchronous and bounded by a maximum delay
+# only, so they move beside the other clk_fab flops, and the wire they need is
+# a data wire.
+set fab_net [[$block findBTerm clk_fab] getNet]
+set fab_sinks {}
+foreach iterm [$fab_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isSequential]} {
+    lappend fab_sinks [$iterm getInst]
+  }
+}
+set xs [lsort -integer [lmap inst $fab_sinks {lindex [$inst getLocation] 0}]]
+set ys [lsort -integer [lmap inst $fab_sinks {lindex [$inst getLocation] 1}]]
+set fab_x [lindex $xs [expr {[llength $xs] / 2}]]
+set fab_y [lindex $ys [expr {[llength $ys] / 2}]]
+set fab_moved 0
+foreach inst $fab_sinks {
+  lassign [$inst getLocation] x y
+  if {abs($x - $fab_x) + abs($y - $fab_y) > 900 * $dbu} {
+    puts [format "clk_fab: %s moved from %.1f %.1f um" [$inst getName] [um $x] [um $y]]
+    $inst setLocation [expr {$fab_x + $fab_moved * 12 * $dbu}] $fab_y
+    $inst setPlacementStatus PLACED
+    incr fab_moved
+  }
+}
+puts "clk_fab: $fab_moved distant flops moved beside the median clk_fab sink"
+
+# REGION TREES
+# The four clk_core region nets get the stage's own trees (flow/region_trees.tcl)
+# instead of the tree builder's, whose per-pin buffers and six to eight levels
+# below each gate put every region's latest sink 1.2 to 1.7 ns over its limit
+# once routed (runs/r10, runs/r11).
+source flow/region_trees.tcl
+set region_root_nets {}
+foreach region {front buf lane trk} {
+  foreach net [build_region_tree $region] {
+    lappend region_root_nets [$net getName]
+  }
+}
+global_connect
+
 # BRANCH ROOTS
+# clk_adc's gated net and clk_fab keep the tree builder's trees.
 # The tree builder moves a net's first buffer to its sinks' centre, which left
 # the weak gate output or port driving up to 1.5 mm of wire (2 to 3 ns). Each
 # clock net therefore gets fixed clkbuf_16 roots beside its driver: one for the
@@ -70,7 +116,7 @@ proc branch_root {name source x y} {
 }
 
 set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach clock_net {clock_front clock_buf clock_lane clock_trk clock_adc_gated clk_fab} {
+foreach clock_net {clock_adc_gated clk_fab} {
   set source [$block findNet $clock_net]
   set sinks {}
   set driver_xy ""
@@ -122,10 +168,16 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 # A dont_touch cell keeps global_connect off its supply pins, so the roots are
 # marked only once they are connected.
-foreach buffer $branch_roots {
+foreach buffer [concat $branch_roots $region_tree_cells] {
   $buffer setPlacementStatus FIRM
   $buffer setDoNotTouch 1
 }
+set farthest 0.0
+dict for {inst spot} $region_tree_spots {
+  lassign [$inst getLocation] x y
+  set farthest [expr {max($farthest, [um [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]])}]
+}
+puts [format "region trees: %d cells, legalization moved them by at most %.1f um" [llength $region_tree_cells] $farthest]
 
 # CLOCK TREES
 clock_tree_synthesis -clk_nets $tree_nets \
@@ -250,12 +302,14 @@ proc repair_sink_slew {branches limit} {
 }
 set pin_buffers 0
 
-set core_branches [concat [branches_of {clock_front clock_buf clock_lane clock_trk}] {clk_core_flops_west clk_core_flops_middle clk_core_flops_east}]
+set core_branches [concat $region_root_nets {clk_core_flops_west clk_core_flops_middle clk_core_flops_east}]
 set adc_branches [concat [branches_of {clock_adc_gated}] {clk_adc_flops}]
 set fab_branches [branches_of {clk_fab}]
 set all_branches [concat $core_branches $adc_branches $fab_branches]
+# Per-pin buffers only on the tree builder's trees; the region trees' leaves are
+# sized for their slew.
 for {set round 0} {$round < 3} {incr round} {
-  if {[repair_sink_slew $all_branches 0.20] == 0} {
+  if {[repair_sink_slew [concat $adc_branches $fab_branches] 0.20] == 0} {
     break
   }
 }
@@ -320,7 +374,7 @@ proc balance {branches tolerance} {
   return $inserted
 }
 
-set inserted [expr {[balance $core_branches 0.04] + [balance $adc_branches 0.04] + [balance $fab_branches 0.04]}]
+set inserted [expr {[balance_roots $core_branches 0.04 5] + [balance $adc_branches 0.04] + [balance $fab_branches 0.04]}]
 puts "balancing: $inserted delay cells"
 detailed_placement
 global_connect

@@ -96,9 +96,19 @@ proc clock_buffer {net_name load_pins x y} {
 set slow_nets {}
 # clk_fab's far branch is left as the clock stage built it. It clocks the
 # rst_fab_n synchronizer, and repeaters along its 3.8 mm put that register
-# 1.6 ns behind the other clk_fab port registers (runs/r11).
+# 1.6 ns behind the other clk_fab port registers (runs/r11). The region trees
+# of clk_core are sized and balanced by the clock stage, and a repeater on one
+# of their nets would put its sinks behind the others (runs/r11), so their
+# nets are only reported here.
+set region_tree_worst 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getName] eq "clk_fab_far"} {
+    continue
+  }
+  if {[regexp {^clock_(front|buf|lane|trk)_(stem|root|mid|tap|leaf)_[0-9]+_net} [$net getName]]} {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set region_tree_worst [expr {max($region_tree_worst, [get_property $pin slew_max])}]
+    }
     continue
   }
   set sta_net [get_nets [$net getName]]
@@ -119,6 +129,7 @@ foreach net [$block getNets] {
   }
 }
 puts "slow clock nets: [llength $slow_nets]"
+puts [format "region tree nets: worst input slew %.3f ns at ss, not cut" $region_tree_worst]
 
 foreach entry $slow_nets {
   lassign $entry net_name slew

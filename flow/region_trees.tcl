@@ -1,0 +1,412 @@
+# Own clock trees below the four clk_core region gates, sourced by flow/cts.tcl.
+#
+# Each region net gets a stem buffer beside its gate and four levels below it:
+#   root  clkbuf_16 beside the gate, which drives the long haul itself
+#   mid   clkinv_16, at its taps' centre or, far from the gate, 60% of the way
+#   tap   clkinv_16 at its leaves' centre
+#   leaf  clkbuf_16 at its sinks' centre, at most 24 sinks or 0.08 pF
+# Two inverter levels keep the polarity. Groups are halved along their longer
+# side until the estimated load of each level fits. An inverter costs about
+# 0.10 ns before load at ss against 0.26 ns for a clkbuf_16, and a clkbuf_16
+# leaf input (7.5 fF) keeps the tap level light. Delay chains ahead of the
+# roots balance the branches afterwards (balance_roots).
+
+# Clock wire capacitance in pF per um: met3 at ss, from the same rules row as
+# the placement estimate in flow/setup.tcl (ground and both neighbours).
+proc tree_wire_cap {} {
+  set handle [open $::rules_dir/rules.openrcx.sky130A.max.calibre]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  lassign [rules_table_row $lines "Metal 4 OVER 3 UNDER 5" 2] spacing coupling ground
+  return [expr {$ground + 2.0 * $coupling}]
+}
+set tree_cap_per_um [tree_wire_cap]
+
+set tree_limits [dict create \
+  leaf_count 24 leaf_load 0.08 \
+  tap_count 8 tap_load 0.15 \
+  mid_count 6 mid_load 0.28 \
+  root_count 4 root_load 0.32]
+set tree_far_um 500.0
+set tree_pull 0.6
+
+# An item is {x y cap payload}, x and y in um.
+proc tree_centre {items} {
+  set sx 0.0
+  set sy 0.0
+  foreach item $items {
+    set sx [expr {$sx + [lindex $item 0]}]
+    set sy [expr {$sy + [lindex $item 1]}]
+  }
+  set n [llength $items]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# Steiner length estimate in um of a net over the points.
+proc tree_steiner {points} {
+  set n [llength $points]
+  if {$n < 2} {
+    return 0.0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {max($w + $h, 0.75 * sqrt($n * $w * $h))}]
+}
+
+# Load in pF of a driver at x y on the items.
+proc tree_load {items x y} {
+  set cap 0.0
+  set points [list [list $x $y]]
+  foreach item $items {
+    set cap [expr {$cap + [lindex $item 2]}]
+    lappend points [lrange $item 0 1]
+  }
+  return [expr {$cap + $::tree_cap_per_um * [tree_steiner $points]}]
+}
+
+# Where a mid goes: its taps' centre, or 60% of the way there from a far root.
+proc tree_mid_spot {items root_x root_y} {
+  lassign [tree_centre $items] x y
+  if {abs($x - $root_x) + abs($y - $root_y) > $::tree_far_um} {
+    set x [expr {$root_x + $::tree_pull * ($x - $root_x)}]
+    set y [expr {$root_y + $::tree_pull * ($y - $root_y)}]
+  }
+  return [list $x $y]
+}
+
+proc tree_fits {level items root_x root_y} {
+  if {[llength $items] > [dict get $::tree_limits ${level}_count]} {
+    return 0
+  }
+  switch $level {
+    root {
+      lassign [list $root_x $root_y] x y
+    }
+    mid {
+      lassign [tree_mid_spot $items $root_x $root_y] x y
+    }
+    default {
+      lassign [tree_centre $items] x y
+    }
+  }
+  return [expr {[tree_load $items $x $y] <= [dict get $::tree_limits ${level}_load]}]
+}
+
+# Groups halved along their longer side until each fits the level.
+proc tree_split {level items root_x root_y} {
+  if {[llength $items] <= 1 || [tree_fits $level $items $root_x $root_y]} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$w >= $h ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [tree_split $level [lrange $sorted 0 [expr {$half - 1}]] $root_x $root_y] \
+    [tree_split $level [lrange $sorted $half end] $root_x $root_y]]
+}
+
+# A spot outside every macro (with 6 um to spare) and inside the core and
+# outside the monitor keep-out, for the legalizer to start from.
+proc tree_spot {x y} {
+  set core [$::block getCoreArea]
+  set lx [expr {[um [$core xMin]] + 3.0}]
+  set ly [expr {[um [$core yMin]] + 3.0}]
+  set ux [expr {[um [$core xMax]] - 14.0}]
+  set uy [expr {[um [$core yMax]] - 4.0}]
+  set x [expr {min(max($x, $lx), $ux)}]
+  set y [expr {min(max($y, $ly), $uy)}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set bx0 [expr {[um [$box xMin]] - 6.0 - 11.0}]
+    set by0 [expr {[um [$box yMin]] - 6.0 - 2.72}]
+    set bx1 [expr {[um [$box xMax]] + 6.0}]
+    set by1 [expr {[um [$box yMax]] + 6.0}]
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+      set moves [list [list [expr {$x - $bx0}] $bx0 $y] [list [expr {$bx1 - $x}] $bx1 $y] \
+        [list [expr {$y - $by0}] $x $by0] [list [expr {$by1 - $y}] $x $by1]]
+      set best [lindex [lsort -real -index 0 $moves] 0]
+      lassign [lrange $best 1 2] x y
+    }
+  }
+  set keepout 210.0
+  if {$x < $keepout && $y < $keepout} {
+    if {$keepout - $x < $keepout - $y} {
+      set x $keepout
+    } else {
+      set y $keepout
+    }
+  }
+  return [list $x $y]
+}
+
+proc tree_cell {master name input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm [expr {[string match clkinv* $master] ? "Y" : "X"}]] connect $net
+  lassign [tree_spot $x $y] x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::region_tree_cells $inst
+  dict set ::region_tree_spots $inst [$inst getLocation]
+  return [list $inst $net]
+}
+
+# Builds the tree of one region net. Returns the root nets.
+set region_tree_cells {}
+set region_tree_spots [dict create]
+proc build_region_tree {region} {
+  set source [$::block findNet clock_$region]
+  set gate [$::block findInst u_clock_control.u_cg_$region.u_cell]
+  if {$source eq "NULL" || $gate eq "NULL" || [[$gate findITerm GCLK] getNet] ne $source} {
+    error "clock_$region is not driven by u_clock_control.u_cg_$region.u_cell"
+  }
+  lassign [$gate getLocation] gx gy
+  set gx [um $gx]
+  set gy [um $gy]
+  set sinks {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {!([$master isSequential] || [$master isBlock]) || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      error "clock_$region has a load that is no clock pin: [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      error "no position for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    # Clock pin capacitance at ss: scan flops 1.7 to 2.4 fF, the SRAM 6.9 fF.
+    set cap [expr {[$master isBlock] ? 0.0069 : 0.0024}]
+    lappend sinks [list [um $x] [um $y] $cap $iterm]
+  }
+
+  # Input capacitance at ss of clkbuf_16 and clkinv_16.
+  set leaf_cap 0.00745
+  set inv_cap 0.03835
+
+  set leaves {}
+  foreach group [tree_split leaf $sinks $gx $gy] {
+    lassign [tree_centre $group] x y
+    lappend leaves [list $x $y $leaf_cap $group]
+  }
+  set taps {}
+  foreach group [tree_split tap $leaves $gx $gy] {
+    lassign [tree_centre $group] x y
+    lappend taps [list $x $y $inv_cap $group]
+  }
+  set mids {}
+  foreach group [tree_split mid $taps $gx $gy] {
+    lassign [tree_mid_spot $group $gx $gy] x y
+    lappend mids [list $x $y $inv_cap $group]
+  }
+  set roots [tree_split root $mids $gx $gy]
+
+  # A stem buffer beside the gate drives the roots, so that the gate sees one
+  # load whatever chains the balancing puts ahead of the roots. Without it
+  # each chain unloaded the gate by 5 fF and moved every branch of the region
+  # (about 0.035 ns a root on the sdlclkp_4), and the rounds did not settle.
+  lassign [tree_cell clkbuf_16 clock_${region}_stem_0 $source [expr {$gx + 8.0}] [expr {$gy + 2.72}]] - stem_net
+  set root_nets {}
+  set counts [dict create root 0 mid 0 tap 0 leaf 0]
+  foreach root_group $roots {
+    set index [dict get $counts root]
+    dict incr counts root
+    # Roots stand in a column east of the gate, two rows apart.
+    set rx [expr {$gx + 14.0 + 12.0 * ($index % 2)}]
+    set ry [expr {$gy + 2.72 * 2 * ($index / 2)}]
+    lassign [tree_cell clkbuf_16 clock_${region}_root_$index $stem_net $rx $ry] root_inst root_net
+    lappend root_nets $root_net
+    foreach mid $root_group {
+      lassign $mid mx my - tap_group
+      lassign [tree_cell clkinv_16 clock_${region}_mid_[dict get $counts mid] $root_net $mx $my] - mid_net
+      dict incr counts mid
+      foreach tap $tap_group {
+        lassign $tap tx ty - leaf_group
+        lassign [tree_cell clkinv_16 clock_${region}_tap_[dict get $counts tap] $mid_net $tx $ty] - tap_net
+        dict incr counts tap
+        foreach leaf $leaf_group {
+          lassign $leaf lx ly - sink_group
+          lassign [tree_cell clkbuf_16 clock_${region}_leaf_[dict get $counts leaf] $tap_net $lx $ly] - leaf_net
+          dict incr counts leaf
+          foreach sink $sink_group {
+            set iterm [lindex $sink 3]
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $leaf_net
+            $inst setDoNotTouch $kept
+          }
+        }
+      }
+    }
+  }
+  puts [format "clock_%s: %d sinks, %d roots, %d mids, %d taps, %d leaves" $region [llength $sinks] \
+    [dict get $counts root] [dict get $counts mid] [dict get $counts tap] [dict get $counts leaf]]
+  return $root_nets
+}
+
+# BALANCING OF ROOTS
+# A branch is a net whose driver is a root buffer (or a trunk flop buffer). Its
+# delay chain stands between that driver's input and the net above it. Each
+# round measures every branch, takes as target the latest sink among branches
+# without a chain, and adds cells to a branch that ends earlier than the target
+# by more than the tolerance, or takes its last cell out where it ends later.
+# Delay cells ahead of a root unload the gate, so the rounds measure again.
+proc branch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc chain_cells {name} {
+  set cells {}
+  for {set i 0} {[$::block findInst ${name}_delay_$i] ne "NULL"} {incr i} {
+    lappend cells [$::block findInst ${name}_delay_$i]
+  }
+  return $cells
+}
+
+proc remove_chain_cell {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    set load_inst [$iterm getInst]
+    set kept [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $in_net
+    $load_inst setDoNotTouch $kept
+  }
+  odb::dbNet_destroy $out_net
+}
+
+proc add_chain_cell {name cell} {
+  set root [branch_driver [$::block findNet $name]]
+  set count [llength [chain_cells $name]]
+  set root_input [$root findITerm A]
+  lassign [$root getLocation] x y
+  set upstream [$root_input getNet]
+  set kept_net [$upstream isDoNotTouch]
+  set kept_root [$root isDoNotTouch]
+  $upstream setDoNotTouch 0
+  $root setDoNotTouch 0
+  # The newest cell drives the root, so the chain's cells are found by number
+  # from the root upwards; older cells are renumbered by name order below.
+  insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [list "[$root getName]/A"] \
+    -location [list [um [expr {$x - (8 + 5 * $count) * $::dbu}]] [um $y]] \
+    -buffer_name ${name}_delay_$count -net_name ${name}_delay_net_$count
+  $upstream setDoNotTouch $kept_net
+  $root setDoNotTouch $kept_root
+  # The tool may number the name it was given, so the cell is found from the
+  # root and named as the chain expects.
+  set cell_inst [branch_driver [$root_input getNet]]
+  if {[$cell_inst getName] ne "${name}_delay_$count"} {
+    $cell_inst rename ${name}_delay_$count
+  }
+}
+
+# Delay of each chain cell on a clkbuf_16 or delay-cell input at ss, as the
+# first rounds measured them on the clock-stage database.
+set chain_menu {clkbuf_2 0.19 clkdlybuf4s15_2 0.365 clkdlybuf4s25_2 0.50 clkdlybuf4s50_2 0.90}
+proc chain_cell_for {deficit} {
+  set best ""
+  set best_error 1e9
+  foreach {cell delay} $::chain_menu {
+    if {abs($deficit - $delay) < $best_error} {
+      set best $cell
+      set best_error [expr {abs($deficit - $delay)}]
+    }
+  }
+  return $best
+}
+
+proc balance_roots {branches tolerance rounds} {
+  set added 0
+  set removed 0
+  # A cell is added only where the branch is early by more than half the
+  # shortest cell, so that a branch does not swing from early to late. Cells
+  # are chosen from the menu and the branches measured once a round, since
+  # each estimate of the whole block takes several seconds.
+  set threshold [expr {max($tolerance, 0.5 * [lindex $::chain_menu 1])}]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest [dict create]
+    set chainless {}
+    foreach name $branches {
+      dict set latest $name [lindex [branch_arrivals [$::block findNet $name]] 2]
+      if {[llength [chain_cells $name]] == 0 && [llength [branch_sinks [$::block findNet $name]]] >= 20} {
+        lappend chainless [dict get $latest $name]
+      }
+    }
+    if {[llength $chainless] == 0} {
+      set chainless [dict values $latest]
+    }
+    set target [tcl::mathfunc::max {*}$chainless]
+    puts [format "balance round %d: target %.3f ns" $round $target]
+    set changed 0
+    foreach name $branches {
+      set offset [expr {$target - [dict get $latest $name]}]
+      # Late: the chain cell nearest the root comes out, and the loop below
+      # puts in the cell that best fits what is then left, if anything. A
+      # cell that leaves the branch no closer to the target stays.
+      set cells [chain_cells $name]
+      if {$offset < -$tolerance && [llength $cells] > 0} {
+        set last [lindex $cells end]
+        set cell [string map {sky130_fd_sc_hd__ ""} [[$last getMaster] getName]]
+        set delay [dict get $::chain_menu $cell]
+        set left [expr {$offset + $delay}]
+        set best_left [expr {$left > $threshold ? abs($left - [dict get $::chain_menu [chain_cell_for $left]]) : abs($left)}]
+        if {$best_left < -$offset - 0.02} {
+          remove_chain_cell $last
+          incr removed
+          incr changed
+          puts [format "  %s: %s removed, %.3f ns late before" $name $cell [expr {-$offset}]]
+          set offset $left
+          # The timer's parasitics must be made again before the next edit
+          # (EST-0104 otherwise).
+          estimate_parasitics -placement
+        }
+      }
+      set count 0
+      while {$offset > $threshold} {
+        set cell [chain_cell_for $offset]
+        add_chain_cell $name $cell
+        incr added
+        incr changed
+        set offset [expr {$offset - [dict get $::chain_menu $cell]}]
+        puts [format "  %s: %s added" $name $cell]
+        if {[incr count] > 8} {
+          error "$name needs more than 8 delay cells in one round"
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  puts "balancing of roots: $added delay cells added, $removed removed"
+  return $added
+}

@@ -17,7 +17,6 @@ GROUTE_DB := $(FLOW_DIR)/groute/$(DESIGN).odb
 SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
 CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
-ECO_DB := $(FLOW_DIR)/eco/$(DESIGN).odb
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 SRAM_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
@@ -26,7 +25,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan cts groute route eco final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -36,7 +35,6 @@ scan: $(SCAN_DB)
 groute: $(GROUTE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
-eco: $(ECO_DB)
 final: $(FINAL_GDS)
 
 # SRAM VIEWS
@@ -79,21 +77,9 @@ $(GROUTE_DB): $(CTS_DB) flow/setup.tcl flow/groute.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || (tail -20 $(@D)/groute.log; exit 1)
 
-$(ROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route.tcl constraints/func.sdc
+$(ROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route.tcl flow/extract.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
-
-# ECO on the routed database with extracted parasitics. It is not part of the
-# chain to the GDS: read back from the database, the routed wires give the router
-# about 4,600 violations that it does not clear (runs/r11).
-# Extraction runs in sessions of its own, since it rewrites the wires it reads.
-$(FLOW_DIR)/eco/route_%.spef: $(ROUTE_DB) flow/setup.tcl flow/extract.tcl
-	@mkdir -p $(@D)
-	EXTRACT_RULES=$* $(OPENROAD) flow/extract.tcl > $(@D)/extract_$*.log 2>&1 || (tail -20 $(@D)/extract_$*.log; exit 1)
-
-$(ECO_DB): $(ROUTE_DB) $(FLOW_DIR)/eco/route_max.spef $(FLOW_DIR)/eco/route_min.spef flow/setup.tcl flow/eco.tcl constraints/func.sdc
-	@mkdir -p $(@D)
-	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 
 # The layout is streamed by the flow's own DEF merge, with the cell and SRAM
 # layouts from the kit. The technology file's LEF paths count from the DEF's

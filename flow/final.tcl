@@ -1,4 +1,4 @@
-# FINAL_FROM names another stage to finish instead of the route stage (eco).
+# FINAL_FROM names another stage to finish instead of the route stage.
 set source_stage route
 if {[info exists ::env(FINAL_FROM)]} {
   set source_stage $::env(FINAL_FROM)

@@ -44,6 +44,97 @@ while {[check_antennas] && $rounds < 2} {
   detailed_route {*}$route_args
   incr rounds
 }
-tee -file $out_dir/antenna.txt {check_antennas}
 puts "antenna rounds: $rounds"
+write_db $out_dir/${design}_unrepaired.odb
+
+# REPAIR ON EXTRACTED PARASITICS
+# Slew, load and hold are repaired once more on parasitics extracted from the
+# routed wires, and the changed nets are routed again in this session, whose
+# router keeps its state. A router started on a routed database read back from
+# disk began from 6,014 violations and did not converge (runs/r11). Extraction
+# rewrites the wires that it measures, so it runs in two sessions of its own on
+# the database just written (flow/extract.tcl), and this session reads only
+# their SPEF files.
+set extract_jobs {}
+foreach rules {max min} {
+  lappend extract_jobs "EXTRACT_DB=$out_dir/${design}_unrepaired.odb EXTRACT_RULES=$rules\
+ EXTRACT_OUT=$out_dir/routed_$rules.spef openroad -exit -no_init flow/extract.tcl > $out_dir/extract_$rules.log 2>&1"
+}
+exec sh -c "([lindex $extract_jobs 0]) & ([lindex $extract_jobs 1]) & wait"
+foreach rules {max min} {
+  if {![file exists $out_dir/routed_$rules.spef] || [file size $out_dir/routed_$rules.spef] == 0} {
+    error "extraction with the $rules rules wrote no SPEF, see $out_dir/extract_$rules.log"
+  }
+}
+foreach {rules spef_corners} [list max [list $slow_corner tt_025C_1v80] min [list $fast_corner]] {
+  foreach corner $spef_corners {
+    read_spef -corner $corner $out_dir/routed_$rules.spef
+  }
+}
+tee -file $out_dir/repair_before.txt {report_worst_slack -max}
+tee -append -file $out_dir/repair_before.txt {report_worst_slack -min}
+tee -append -file $out_dir/repair_before.txt {report_check_types -max_slew -max_capacitance -violators}
+
+# Cells that the repair neither adds nor resizes are locked while the new ones
+# are legalized, so that routed cells stay where they are.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05 -max_utilization 60
+repair_timing -setup -setup_margin 0.0 -max_utilization 60 -skip_buffer_removal
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+puts "post-route repair: $changed cells added or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair.rpt
+global_connect
+
+# The router can stop on a pin whose access point it no longer finds
+# (DRT-1231). That net loses its wire and the route is run again, at most ten
+# times.
+set attempts 0
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set failed_pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $failed_pins] == 0 || [incr attempts] > 10} {
+    error "detailed route after the repair: $message"
+  }
+  foreach {- pin_name} $failed_pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "post-route repair: net [$net getName] unrouted for pin $pin_name"
+  }
+}
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  detailed_route {*}$route_args
+  incr rounds
+}
+puts "antenna rounds after the repair: $rounds"
+tee -file $out_dir/antenna.txt {check_antennas}
 write_db $out_dir/$design.odb

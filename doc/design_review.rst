@@ -83,11 +83,12 @@ review and S1 to S5 from the second.
        planned.
      - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
        1.116 ns at the east gates), then ``make clock-report``. The gates meet
-       1.2 ns on the routed layout (r11: 0.46 to 1.04 ns), but every region's
-       insertion misses 3.5 ns (r11: 4.67 to 5.23 ns, 1.80 ns across the
-       regions), which is open. A trial with the clock stage's own region
-       trees reaches 3.40 to 3.50 ns and 0.39 ns across the regions before
-       routing (r10)
+       1.2 ns on the routed layout (r12: 0.45 to 1.03 ns). With the clock
+       stage's own region trees the regions end at 3.442 to 3.691 ns and
+       span 0.678 ns on the routed layout (r12; r11 with the tree builder:
+       4.67 to 5.23 ns and 1.80 ns). lane meets 3.5 ns; front, buf and trk
+       miss it by 0.029, 0.191 and 0.013 ns, and the skew across the regions
+       misses 0.6 ns, which is open
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.
@@ -98,9 +99,9 @@ review and S1 to S5 from the second.
        (run r05: 0 pins over 0.10 ns, from 134). On the final layout sign-off's
        electrical check holds the 220 pins to the SDC's 0.75 ns and passes them,
        but some exceed the flow's own 0.10 ns after routing (r09: 5, up to
-       0.34 ns at wmask0[2] of u_sram_c3_s0; r11: 6 on the global routes, up to
-       0.34 ns at addr0[0] of u_sram_c3_s1, not measured after detailed
-       routing), which is open
+       0.34 ns at wmask0[2] of u_sram_c3_s0; r12: 4 after detailed routing,
+       up to 0.241 ns at addr1[8] of u_sram_c3_s0, all on the two SRAMs of
+       channel c3), which is open
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

@@ -102,6 +102,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 379 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - 79,160 cells after synthesis
+   * - :doc:`r12_region_trees`
+     - 6fedec8
+     - own region trees, repair on extracted parasitics in the route stage, GDS, whole sign-off run
+     - +0.47 extracted, before the repair
+     - 0
+     - +0.09 before the repair; slack passes in sign-off
+     - 220 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.44 to 3.69 ns, 0.678 ns across
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

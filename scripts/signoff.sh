@@ -24,7 +24,7 @@ step() {
 
 {
     echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!build' || echo ' (with local changes)')"
-    echo "started $(date -u '+%Y-%m-%d %H:%M') UTC on $(nproc) cores; flow stages on 8 threads, routing and ECO on 12"
+    echo "started $(date -u '+%Y-%m-%d %H:%M') UTC on $(nproc) cores; flow stages on 8 threads, routing on 12"
 } > "$log"
 
 # LAYOUT

@@ -12,37 +12,40 @@ registers are in [doc/interface.rst](doc/interface.rst).
 ![layout](runs/layout.png)
 
 The design is **not signed off**. It has been carried through scan stitching,
-clock trees, global and detailed routing, fill and the GDS, and the whole
-sign-off run has been made on that layout (runs/r11). It ends in SIGNOFF OPEN with 26 checks passed.
-The RTL proof, antennas, timing setup, power, IR drop, routing, DRC, LVS and the
-function checks pass. Open are 28 slew pins, one hold endpoint at ff short by
-0.015 ns, clk_core's port skew (0.636 ns against 0.5 ns), three clock pins over
-150 ps at tt, and the clock tree's region limits. The final layout is the route stage's database with fill, shown in the
-picture with its signal wires (`scripts/layout_picture.tcl`). The table gives
-the targets and what has been measured; [runs/README.rst](runs/README.rst) lists
-every run, and [signoff/pending](signoff/pending) every open item.
+clock trees, global and detailed routing with a repair on extracted
+parasitics, fill and the GDS, and the whole sign-off run has been made on that
+layout (runs/r12). It ends in SIGNOFF OPEN with 27 checks passed.
+Timing (setup and hold at every corner in both modes), clk_core's port skew,
+the RTL proof, antennas, power, IR drop, routing, LVS and the function checks
+pass. Open are 41 slew pins at ss on four nets, 13 clock pins over 150 ps at
+tt, and the clock report's region limits (three regions 0.013 to 0.191 ns over
+3.5 ns, 0.678 ns across the regions against 0.6 ns). The final layout is the
+route stage's database with fill, shown in the picture with its signal wires
+(`scripts/layout_picture.tcl`). The table gives the targets and what has been
+measured; [runs/README.rst](runs/README.rst) lists every run, and
+[signoff/pending](signoff/pending) every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r11 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r11 |
-| coverage of lines and branches | 90% | 99.47% / 98.95% | r11 |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r11 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r12 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r12 |
+| coverage of lines and branches | 90% | 99.47% / 98.95% | r12 |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r12 |
 | four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r11 |
-| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over (was 134) | r05 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.64% on the final layout, fill left out | r11 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.46 / 1.03 / 1.04 / 1.04 ns (front, buf, lane, trk), extracted | r11 |
-| region insertion, latest sink (ss) | 3.5 ns | 4.67 to 5.23 ns, extracted; 3.41 to 3.50 ns before routing in a trial | r11, r10 |
-| skew across the four regions (ss) | 0.6 ns | 1.80 ns, extracted; 0.39 ns before routing in a trial | r11, r10 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.39 / 0.18 and 1.73 / 0.25 ns, extracted | r11 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.412 ns; hold misses by 0.015 ns on one endpoint at ff | r11 |
-| idle standard-cell power ratio | 15% | 2.70% on the final netlist, extracted at ss | r11 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.70%, 127 mW in all | r11 |
-| router violations, opens, shorts | 0 | 0 | r11 |
-| antennas (sign-off's check) | 0 nets | 0 | r11 |
-| clock pin slew at tt | 150 ps | 3 of 8,893 pins over, worst 163 ps | r11 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r11 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r12 |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 4 pins over after detailed routing, worst 0.241 ns (0 over after the scan stage, r05) | r12 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r12 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.454 / 1.011 / 1.027 / 1.027 ns (front, buf, lane, trk), extracted | r12 |
+| region insertion, latest sink (ss) | 3.5 ns | 3.529 / 3.691 / 3.442 / 3.513 ns (front, buf, lane, trk), extracted | r12 |
+| skew across the four regions (ss) | 0.6 ns | 0.678 ns, extracted | r12 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.383 / 0.185 and 1.484 / 0.047 ns, extracted | r12 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.456 ns, hold +0.087 ns (worst over corners and modes, extracted) | r12 |
+| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss (1.36 mW against 53.23 mW) | r12 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69%, 126.5 mW in all | r12 |
+| router violations, opens, shorts | 0 | 0 | r12 |
+| antennas (sign-off's check) | 0 nets | 0 | r12 |
+| clock pin slew at tt | 150 ps | 13 of 8,893 pins over, worst 220 ps | r12 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r12 |
 
 ## RTL freeze
 
@@ -94,15 +97,13 @@ layout: the floorplan check on the placed and the final layout, the clock report
 four-state simulation, the idle-power ratio, and the failing case of each. It
 writes `build/signoff_run.txt`.
 
-It has not yet run end to end in one invocation. The stages of r11 were run one
-at a time from the same scripts at commit 84d7dc6: synthesis took 1 minute,
-floorplan to scan 42 minutes on eight threads, clock trees 9, global route with
-repair 16, and the route stage 62 minutes on twelve threads. The final
-stage and the GDS took 1 minutes and the whole sign-off run
-32 minutes on ten cores. `make eco` (flow/extract.tcl and
-flow/eco.tcl) repairs a routed database on extracted parasitics, but it is not
-part of the chain, because the router does not converge on a routed database
-read back from disk (runs/r11).
+It has not yet run end to end in one invocation. The stages of r12 were run one
+at a time from the same scripts (flow at commit 6fedec8): synthesis to the scan
+stage took about 65 minutes on eight threads, the clock stage 10, global route
+with repair 11, and the route stage 67 minutes on twelve threads, its repair on
+extracted parasitics included (flow/extract.tcl runs twice in sessions of its
+own inside it). The final stage and the GDS took 1 minute and the whole
+sign-off run 30 minutes on ten cores.
 
 ## Layout of the repository
 

@@ -2,7 +2,7 @@
 # about one net in a hundred), so it runs in a session of its own, one rules
 # file at a time, and the database is never written (runs/r11).
 # EXTRACT_DB and EXTRACT_OUT name another database and SPEF; by default the
-# route stage's database is read and the SPEF goes to the ECO folder.
+# route stage's database is read and the SPEF goes beside it.
 set database build/flow/route/maluku_fsi.odb
 if {[info exists ::env(EXTRACT_DB)]} {
   set database $::env(EXTRACT_DB)
@@ -12,7 +12,7 @@ source flow/setup.tcl
 set_thread_count 4
 
 set rules $::env(EXTRACT_RULES)
-set spef $flow_dir/eco/route_$rules.spef
+set spef $flow_dir/route/route_$rules.spef
 if {[info exists ::env(EXTRACT_OUT)]} {
   set spef $::env(EXTRACT_OUT)
 }

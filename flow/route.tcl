@@ -19,6 +19,71 @@ if {![grt::have_routes]} {
   error "the global route stage's database holds no routes"
 }
 
+# Extraction rewrites the wires that it measures, so a database written by
+# this session is extracted in two sessions of their own (flow/extract.tcl,
+# max and min rules), and this session reads only their SPEF.
+proc read_routed_parasitics {database name} {
+  global out_dir slow_corner fast_corner
+  set jobs {}
+  foreach rules {max min} {
+    lappend jobs "EXTRACT_DB=$database EXTRACT_RULES=$rules EXTRACT_OUT=$out_dir/${name}_$rules.spef\
+ openroad -exit -no_init flow/extract.tcl > $out_dir/extract_${name}_$rules.log 2>&1"
+  }
+  exec sh -c "([lindex $jobs 0]) & ([lindex $jobs 1]) & wait"
+  foreach rules {max min} {
+    if {![file exists $out_dir/${name}_$rules.spef] || [file size $out_dir/${name}_$rules.spef] == 0} {
+      error "extraction with the $rules rules wrote no SPEF, see $out_dir/extract_${name}_$rules.log"
+    }
+  }
+  foreach {rules spef_corners} [list max [list $slow_corner tt_025C_1v80] min [list $fast_corner]] {
+    foreach corner $spef_corners {
+      read_spef -corner $corner $out_dir/${name}_$rules.spef
+    }
+  }
+}
+
+proc report_routed {path} {
+  global slow_corner
+  tee -file $path {report_worst_slack -max}
+  tee -append -file $path {report_worst_slack -min}
+  tee -append -file $path [list report_check_types -max_slew -max_capacitance -violators -scenes $slow_corner]
+  tee -append -file $path {report_check_types -max_slew -violators -scenes tt_025C_1v80}
+}
+
+# Nets without wires are routed with the router's state kept. The router can
+# stop on a pin whose access point it no longer finds (DRT-1231). That net
+# loses its wire and the route is run again, at most ten times. Antenna
+# rounds follow until the router's own check is clean.
+proc route_changes {step} {
+  global block route_args
+  set attempts 0
+  while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    set failed_pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {[llength $failed_pins] == 0 || [incr attempts] > 10} {
+      error "detailed route after the $step: $message"
+    }
+    foreach {- pin_name} $failed_pins {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route: no instance for pin $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "$step: net [$net getName] unrouted for pin $pin_name"
+    }
+  }
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  puts "$step: antenna rounds $rounds"
+}
+
 # ANTENNAS
 # The SRAM LEF copy carries gate areas on its inputs, so nets into the SRAMs
 # are repaired as well.
@@ -51,26 +116,8 @@ write_db $out_dir/${design}_unrepaired.odb
 # Slew, load and hold are repaired once more on parasitics extracted from the
 # routed wires, and the changed nets are routed again in this session, whose
 # router keeps its state. A router started on a routed database read back from
-# disk began from 6,014 violations and did not converge (runs/r11). Extraction
-# rewrites the wires that it measures, so it runs in two sessions of its own on
-# the database just written (flow/extract.tcl), and this session reads only
-# their SPEF files.
-set extract_jobs {}
-foreach rules {max min} {
-  lappend extract_jobs "EXTRACT_DB=$out_dir/${design}_unrepaired.odb EXTRACT_RULES=$rules\
- EXTRACT_OUT=$out_dir/routed_$rules.spef openroad -exit -no_init flow/extract.tcl > $out_dir/extract_$rules.log 2>&1"
-}
-exec sh -c "([lindex $extract_jobs 0]) & ([lindex $extract_jobs 1]) & wait"
-foreach rules {max min} {
-  if {![file exists $out_dir/routed_$rules.spef] || [file size $out_dir/routed_$rules.spef] == 0} {
-    error "extraction with the $rules rules wrote no SPEF, see $out_dir/extract_$rules.log"
-  }
-}
-foreach {rules spef_corners} [list max [list $slow_corner tt_025C_1v80] min [list $fast_corner]] {
-  foreach corner $spef_corners {
-    read_spef -corner $corner $out_dir/routed_$rules.spef
-  }
-}
+# disk began from 6,014 violations and did not converge (runs/r11).
+read_routed_parasitics $out_dir/${design}_unrepaired.odb routed
 tee -file $out_dir/repair_before.txt {report_worst_slack -max}
 tee -append -file $out_dir/repair_before.txt {report_worst_slack -min}
 tee -append -file $out_dir/repair_before.txt {report_check_types -max_slew -max_capacitance -violators}
@@ -107,34 +154,14 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair.rpt
 global_connect
 
-# The router can stop on a pin whose access point it no longer finds
-# (DRT-1231). That net loses its wire and the route is run again, at most ten
-# times.
-set attempts 0
-while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-  set failed_pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {[llength $failed_pins] == 0 || [incr attempts] > 10} {
-    error "detailed route after the repair: $message"
-  }
-  foreach {- pin_name} $failed_pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "detailed route: no instance for pin $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "post-route repair: net [$net getName] unrouted for pin $pin_name"
-  }
-}
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  detailed_route {*}$route_args
-  incr rounds
-}
-puts "antenna rounds after the repair: $rounds"
+route_changes "post-route repair"
+write_db $out_dir/${design}_repaired.odb
+
+# ECO
+source flow/eco.tcl
 tee -file $out_dir/antenna.txt {check_antennas}
 write_db $out_dir/$design.odb
+
+# RESULT
+read_routed_parasitics $out_dir/$design.odb final
+report_routed $out_dir/route_after.txt

@@ -1,0 +1,624 @@
+# The ECO runs inside the route stage's session, on the repaired and routed
+# design that the stage has just written, because a router started on a
+# routed database read back from disk stalled at 148 violations (runs/r13).
+
+# PARASITICS
+read_routed_parasitics $out_dir/${design}_repaired.odb eco
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clock pins are held to 0.15 ns at the typical corner.
+set clock_pin_slew 0.15
+
+proc slew_violators {scene} {
+  tee -variable text [list report_check_types -max_slew -violators -scenes $scene -digits 4]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line - pin limit slew slack]} {
+      dict set pins $pin [list $limit $slew]
+    } elseif {[string match *VIOLATED* $line]} {
+      error "slew report line not understood: $line"
+    }
+  }
+  return $pins
+}
+
+report_routed $out_dir/eco_before.txt
+
+# NETS TO MEND
+# A signal net over its slew limit at ss, and a clock leaf net with a sink over
+# the clock pin limit at tt. The SRAM address and mask pins are held to the
+# flow's own 0.10 ns.
+set signal_nets [dict create]
+foreach pin [dict keys [slew_violators $slow_corner]] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set name [get_full_name $net]
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL" || [$db_net isSpecial]} {
+    error "no routed net for the slew miss at $pin"
+  }
+  if {[$db_net getSigType] ne "CLOCK"} {
+    dict set signal_nets $name $db_net
+  }
+}
+
+proc pin_slew {pin_name scene} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no timing pin $pin_name"
+  }
+  tee -quiet -variable text [list report_slews -scenes $scene $pin]
+  if {![regexp {\^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $text - rise_min rise_max fall_min fall_max]} {
+    error "slew report for $pin_name not understood: $text"
+  }
+  return [expr {max($rise_max, $fall_max)}]
+}
+
+# Leaf nets are driven by a clock buffer and reach register clock pins, so the
+# trunk nets into the region gates are left out.
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isInputSignal] && [regexp {^(CLK|clk0|clk1)$} [$mterm getName]]
+        && ![regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]
+        && [pin_slew [[$iterm getInst] getName]/[$mterm getName] tt_025C_1v80] > $clock_pin_slew} {
+      dict set leaf_nets [$net getName] $net
+      break
+    }
+  }
+}
+puts "ECO: [dict size $signal_nets] signal nets and [dict size $leaf_nets] clock leaf nets to mend"
+
+# ROUTED PATHS
+# The routed wire is read as a graph of its segment end points, split where one
+# segment ends inside another. Vias join the layers at one point, so layers
+# are left out.
+proc wire_graph {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set nodes [dict create]
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict set nodes $point 1
+      if {$last ne "" && $last ne $point} {
+        lappend segments [list $last $point]
+      }
+      set last $point
+    }
+  }
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment a b
+    lassign $a ax ay
+    lassign $b bx by
+    set inside [list $a $b]
+    foreach point [dict keys $nodes] {
+      lassign $point x y
+      if {$ax == $bx && $x == $ax && $y > min($ay, $by) && $y < max($ay, $by)} {
+        lappend inside $point
+      } elseif {$ay == $by && $y == $ay && $x > min($ax, $bx) && $x < max($ax, $bx)} {
+        lappend inside $point
+      }
+    }
+    if {$ax == $bx} {
+      set inside [lsort -integer -index 1 $inside]
+    } else {
+      set inside [lsort -integer -index 0 $inside]
+    }
+    for {set i 1} {$i < [llength $inside]} {incr i} {
+      set p [lindex $inside [expr {$i - 1}]]
+      set q [lindex $inside $i]
+      set length [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+      dict lappend edges $p [list $q $length]
+      dict lappend edges $q [list $p $length]
+    }
+  }
+
+  # Patches at pin access points join wire ends that do not meet, so points
+  # within 2 um of each other are joined as well.
+  set points [dict keys $nodes]
+  set reach 2000
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] x y
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $j] u v
+      set length [expr {abs($x - $u) + abs($y - $v)}]
+      if {$length <= $reach} {
+        dict lappend edges [lindex $points $i] [list [lindex $points $j] $length]
+        dict lappend edges [lindex $points $j] [list [lindex $points $i] $length]
+      }
+    }
+  }
+  return $edges
+}
+
+proc nearest_node {edges point} {
+  lassign $point x y
+  set best {}
+  set best_distance inf
+  foreach node [dict keys $edges] {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Shortest paths over the wire from the driver: distance and parent per node.
+proc wire_tree {edges root} {
+  set distance [dict create $root 0]
+  set parent [dict create $root {}]
+  set open [list [list 0 $root]]
+  while {[llength $open] > 0} {
+    set open [lsort -integer -index 0 $open]
+    lassign [lindex $open 0] base node
+    set open [lrange $open 1 end]
+    if {$base > [dict get $distance $node]} {
+      continue
+    }
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      set reach [expr {$base + $length}]
+      if {![dict exists $distance $next] || $reach < [dict get $distance $next]} {
+        dict set distance $next $reach
+        dict set parent $next $node
+        lappend open [list $reach $next]
+      }
+    }
+  }
+  return [list $distance $parent]
+}
+
+proc macro_boxes {block margin} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $boxes
+}
+
+proc over_macro {boxes point} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+global_route -start_incremental
+
+# CLOCK BALANCE
+# The clock stage balanced the clk_core branches on placement estimates, and
+# after routing the branches with a delay chain end up to 60 ps later than the
+# others. Where a branch's latest sink is past the region target less a margin,
+# the chain cell next to the branch root is swapped for the menu cell that
+# brings that sink closest below it, or the one that brings it closest to it.
+# No sink may move earlier than the target less 0.55 ns, so that the skew
+# across the regions stays within 0.6 ns, and no branch moves by more than
+# 0.25 ns, which the hold repair below can still make up.
+# The branch nets keep their extracted parasitics, so each trial is timed on
+# the routed wires.
+set region_target 3.47
+set skew_target 0.55
+set largest_shift 0.25
+set chain_menu {
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
+  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1
+}
+
+proc branch_sinks {inst} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set pin [$load getMTerm]
+        if {[regexp {^(CLK|clk0|clk1)$} [$pin getName]]} {
+          lappend sinks "[$load_inst getName]/[$pin getName]"
+        } elseif {[regexp {^clock_} [$load_inst getName]]} {
+          lappend queue $load_inst
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_range {sinks} {
+  set values [lmap sink $sinks {get_property [sta::find_pin $sink] arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set changed_nets [dict create]
+set core_sinks {}
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(front|buf|lane|trk)_root_[0-9]+$} [$inst getName]]} {
+    set chain [$block findInst [$inst getName]_net_delay_0]
+    set sinks [branch_sinks $inst]
+    lappend core_sinks {*}$sinks
+    if {$chain ne "NULL"} {
+      lappend branches [list $inst $sinks]
+    }
+  }
+}
+lassign [sink_range $core_sinks] earliest_core latest_core
+puts [format "ECO: clk_core sinks %.3f to %.3f ns before balancing" $earliest_core $latest_core]
+set earliest_allowed [expr {min($earliest_core, $region_target - $skew_target)}]
+set swapped {}
+foreach branch $branches {
+  lassign $branch root sinks
+  lassign [sink_range $sinks] low high
+  if {$high <= $region_target} {
+    continue
+  }
+  # The chain cell that drives the root.
+  set chain_cell {}
+  foreach iterm [[[$root findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set chain_cell [$iterm getInst]
+    }
+  }
+  set chain_name [$chain_cell getName]
+  set original [[$chain_cell getMaster] getName]
+
+  # Each menu cell is timed in place. Taking the cell out is judged from its
+  # own delay, since the branch then starts from the chain's input.
+  set trials {}
+  foreach cell $chain_menu {
+    replace_cell $chain_name $cell
+    lappend trials [list $cell {*}[sink_range $sinks]]
+  }
+  replace_cell $chain_name $original
+  set cell_delay [expr {[get_property [sta::find_pin $chain_name/X] arrival_max_rise]
+    - [get_property [sta::find_pin $chain_name/A] arrival_max_rise]}]
+  lappend trials [list none [expr {$low - $cell_delay}] [expr {$high - $cell_delay}]]
+
+  set best $original
+  set best_high $high
+  set met 0
+  foreach trial $trials {
+    lassign $trial cell trial_low trial_high
+    if {$trial_low < $earliest_allowed || $high - $trial_high > $largest_shift} {
+      continue
+    }
+    set fits [expr {$trial_high <= $region_target}]
+    if {($fits && (!$met || $trial_high > $best_high)) || (!$fits && !$met && $trial_high < $best_high)} {
+      set best $cell
+      set best_high $trial_high
+      set met $fits
+    }
+  }
+
+  if {$best eq "none"} {
+    set input_net [[$chain_cell findITerm A] getNet]
+    set output_net [[$chain_cell findITerm X] getNet]
+    # The branch roots are dont_touch from the clock stage.
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load_inst [$iterm getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load_inst setDoNotTouch $held
+      }
+    }
+    odb::dbInst_destroy $chain_cell
+    odb::dbNet_destroy $output_net
+    dict set changed_nets [$input_net getName] 1
+  } else {
+    replace_cell $chain_name $best
+    if {$best ne $original} {
+      lappend swapped $chain_name
+    }
+  }
+  lassign [sink_range $sinks] new_low new_high
+  puts [format "ECO: branch %s, %s %s -> %s, sinks %.3f-%.3f -> %.3f-%.3f ns" [$root getName] \
+    $chain_name $original $best $low $high $new_low $new_high]
+}
+
+# SIGNAL NETS
+# Antenna diodes on these nets are removed, since their load is part of the
+# miss, and buffers are put along the routed path to the farthest load, one
+# every 600 um of wire (150 um for the SRAM address and mask pins). A buffer
+# point over an SRAM moves back along the path to the nearest free spot. The
+# antenna rounds below give the shorter wires diodes again where needed.
+set units [$block getDbUnitsPerMicron]
+set boxes [macro_boxes $block [expr {5 * $units}]]
+set eco_count 0
+set new_insts {}
+set removed_diodes 0
+foreach name [dict keys $signal_nets] {
+  set net [dict get $signal_nets $name]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "sky130_fd_sc_hd__diode_2"} {
+      continue
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [$net getWire] eq "NULL"} {
+    error "net $name has no driver, load or wire"
+  }
+
+  set segment_length 600.0
+  set buffer_cell sky130_fd_sc_hd__buf_4
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^(addr|wmask)} [[$iterm getMTerm] getName]]} {
+      set segment_length 150.0
+      set buffer_cell sky130_fd_sc_hd__buf_8
+    }
+  }
+
+  set edges [wire_graph $net]
+  set root [nearest_node $edges [pin_centre $driver]]
+  lassign [wire_tree $edges $root] distance parent
+  set load_node [dict create]
+  set far_load {}
+  set far_distance -1
+  foreach iterm $loads {
+    set node [nearest_node $edges [pin_centre $iterm]]
+    if {![dict exists $distance $node]} {
+      error "net $name: the wire does not join [[$iterm getInst] getName] to the driver"
+    }
+    dict set load_node $iterm $node
+    if {[dict get $distance $node] > $far_distance} {
+      set far_distance [dict get $distance $node]
+      set far_load $iterm
+    }
+  }
+  set path [list [dict get $load_node $far_load]]
+  while {[set up [dict get $parent [lindex $path 0]]] ne ""} {
+    set path [linsert $path 0 $up]
+  }
+  set wire_length [expr {$far_distance / double($units)}]
+  set cuts [expr {max(1, int(ceil($wire_length / $segment_length)) - 1)}]
+
+  # Cut points along the path, from the far end back.
+  set points {}
+  for {set cut $cuts} {$cut >= 1} {incr cut -1} {
+    set target [expr {$far_distance * $cut / ($cuts + 1.0)}]
+    for {set i 1} {$i < [llength $path]} {incr i} {
+      set node [lindex $path $i]
+      if {[dict get $distance $node] >= $target} {
+        break
+      }
+    }
+    # Step back towards the driver while the point is over an SRAM.
+    while {$i > 1 && [over_macro $boxes [lindex $path $i]]} {
+      incr i -1
+    }
+    lappend points [list $i [lindex $path $i]]
+  }
+
+  # Loads below each cut node in the shortest-path tree.
+  set chain_loads {}
+  set last_index [llength $path]
+  foreach point $points {
+    lassign $point index node
+    if {$index >= $last_index} {
+      continue
+    }
+    set below {}
+    foreach iterm $loads {
+      set walk [dict get $load_node $iterm]
+      while {$walk ne ""} {
+        if {$walk eq $node} {
+          lappend below $iterm
+          break
+        }
+        set walk [dict get $parent $walk]
+      }
+    }
+    lappend chain_loads [list $index $node $below]
+    set last_index $index
+  }
+
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      odb::dbInst_destroy $inst
+      incr removed_diodes
+    }
+  }
+
+  # Buffers from the far end back: each drives the loads below its point, and
+  # the buffer inserted before it.
+  set downstream_buffer {}
+  foreach entry $chain_loads {
+    lassign $entry index node below
+    set load_pins {}
+    set moved [dict create]
+    foreach iterm $below {
+      if {[$iterm getNet] eq $net} {
+        lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$downstream_buffer ne ""} {
+      lappend load_pins $downstream_buffer/A
+    }
+    set buffer_name eco_buffer_[incr eco_count]
+    set x [expr {[lindex $node 0] / double($units)}]
+    set y [expr {[lindex $node 1] / double($units)}]
+    insert_buffer -net $name -load_pins [get_pins $load_pins] -buffer_cell $buffer_cell \
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+
+    # The resizer can add a suffix to the names given, so the new buffer is
+    # found as the driver of its first load.
+    set first [lindex $load_pins 0]
+    set slash [string last / $first]
+    set load_iterm [[$block findInst [string range $first 0 [expr {$slash - 1}]]] findITerm [string range $first [expr {$slash + 1}] end]]
+    set buffer {}
+    foreach iterm [[$load_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $buffer_cell} {
+      error "net $name: no new buffer drives $first"
+    }
+    set buffer_name [$buffer getName]
+    puts "ECO: $name [format %.0f $wire_length] um, $buffer_name at ($x, $y) drives [llength $load_pins] pins"
+    lappend new_insts $buffer_name
+    dict set changed_nets [[$load_iterm getNet] getName] 1
+    set downstream_buffer $buffer_name
+  }
+  dict set changed_nets $name 1
+}
+puts "ECO: $removed_diodes antenna diodes removed, [llength $new_insts] buffers inserted"
+
+# CLOCK LEAVES
+# A leaf whose sinks break the clock pin limit gets a second buffer of the same
+# cell on the same tap net. The sinks are split at the median along their wider
+# spread, and the new leaf is placed at the centre of its half.
+foreach name [dict keys $leaf_nets] {
+  set net [dict get $leaf_nets $name]
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      lappend sinks [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  set leaf [$driver getInst]
+  set tap_net [[$leaf findITerm A] getNet]
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set moved [lrange $sinks $half end]
+
+  set clone_name ${name}_split
+  regsub {_net_split$} $clone_name {_split} clone_name
+  set clone [odb::dbInst_create $block [$leaf getMaster] $clone_name]
+  set clone_net [odb::dbNet_create $block ${clone_name}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $tap_net
+  [$clone findITerm X] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $clone_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set width [[$leaf getMaster] getWidth]
+  $clone setLocation [expr {$sum_x / [llength $moved] - $width / 2}] [expr {$sum_y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  lappend new_insts $clone_name
+  dict set changed_nets $name 1
+  dict set changed_nets ${clone_name}_net 1
+  dict set changed_nets [$tap_net getName] 1
+  puts "ECO: clock leaf $name split, [llength $moved] of [llength $sinks] sinks moved to $clone_name"
+}
+global_connect
+
+
+# HOLD
+# Branches that now arrive earlier launch earlier.
+repair_timing -hold -hold_margin 0.05 -max_utilization 60
+
+# LEGALIZATION
+# Cells that the ECO neither made nor swapped are locked, so that only the new
+# ones move.
+set locked {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
+set wanted [dict create]
+foreach inst $changed_insts {
+  dict set wanted [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $changed_insts {
+  lassign [dict get $wanted [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+  if {$moved > 5.0} {
+    puts [format "ECO: %s moved %.1f um by legalization" [$inst getName] $moved]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+puts "ECO: [llength $changed_insts] cells added or swapped, [dict size $changed_nets] nets to route again"
+
+# ROUTING
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_eco.rpt
+global_connect
+route_changes ECO

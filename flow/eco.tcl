@@ -220,7 +220,7 @@ global_route -start_incremental
 # The clock stage balanced the clk_core branches on placement estimates, and
 # after routing the branches with a delay chain end up to 60 ps later than the
 # others. Where a branch's latest sink is past the region target less a margin,
-# the chain cell next to the branch root is swapped for the menu cell that
+# the delay cell next to the branch root is swapped for the menu cell that
 # brings that sink closest below it, or the one that brings it closest to it.
 # No sink may move earlier than the target less 0.55 ns, so that the skew
 # across the regions stays within 0.6 ns, and no branch moves by more than
@@ -304,17 +304,14 @@ foreach branch $branches {
   set chain_name [$chain_cell getName]
   set original [[$chain_cell getMaster] getName]
 
-  # Each menu cell is timed in place. Taking the cell out is judged from its
-  # own delay, since the branch then starts from the chain's input.
+  # Each menu cell is timed in place. Cells are swapped, never taken out,
+  # because the router of this session crashed (signal 11) on a database from
+  # which cells had been deleted (runs/r13).
   set trials {}
   foreach cell $chain_menu {
     replace_cell $chain_name $cell
     lappend trials [list $cell {*}[sink_range $sinks]]
   }
-  replace_cell $chain_name $original
-  set cell_delay [expr {[get_property [sta::find_pin $chain_name/X] arrival_max_rise]
-    - [get_property [sta::find_pin $chain_name/A] arrival_max_rise]}]
-  lappend trials [list none [expr {$low - $cell_delay}] [expr {$high - $cell_delay}]]
 
   set best $original
   set best_high $high
@@ -331,29 +328,9 @@ foreach branch $branches {
       set met $fits
     }
   }
-
-  if {$best eq "none"} {
-    set input_net [[$chain_cell findITerm A] getNet]
-    set output_net [[$chain_cell findITerm X] getNet]
-    # The branch roots are dont_touch from the clock stage.
-    foreach iterm [$output_net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        set load_inst [$iterm getInst]
-        set held [$load_inst isDoNotTouch]
-        $load_inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $input_net
-        $load_inst setDoNotTouch $held
-      }
-    }
-    odb::dbInst_destroy $chain_cell
-    odb::dbNet_destroy $output_net
-    dict set changed_nets [$input_net getName] 1
-  } else {
-    replace_cell $chain_name $best
-    if {$best ne $original} {
-      lappend swapped $chain_name
-    }
+  replace_cell $chain_name $best
+  if {$best ne $original} {
+    lappend swapped $chain_name
   }
   lassign [sink_range $sinks] new_low new_high
   puts [format "ECO: branch %s, %s %s -> %s, sinks %.3f-%.3f -> %.3f-%.3f ns" [$root getName] \
@@ -361,24 +338,23 @@ foreach branch $branches {
 }
 
 # SIGNAL NETS
-# Antenna diodes on these nets are removed, since their load is part of the
-# miss, and buffers are put along the routed path to the farthest load, one
-# every 600 um of wire (150 um for the SRAM address and mask pins). A buffer
-# point over an SRAM moves back along the path to the nearest free spot. The
-# antenna rounds below give the shorter wires diodes again where needed.
+# Buffers are put along the routed path to the farthest load, one every 600 um
+# of wire (150 um for the SRAM address and mask pins). A buffer point over an
+# SRAM moves back along the path to the nearest free spot. Each buffer drives
+# the loads and antenna diodes beyond its point.
 set units [$block getDbUnitsPerMicron]
 set boxes [macro_boxes $block [expr {5 * $units}]]
 set eco_count 0
 set new_insts {}
-set removed_diodes 0
 foreach name [dict keys $signal_nets] {
   set net [dict get $signal_nets $name]
   set driver {}
   set loads {}
+  set diodes {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "sky130_fd_sc_hd__diode_2"} {
-      continue
+      lappend diodes $iterm
     } elseif {[$iterm isOutputSignal]} {
       set driver $iterm
     } else {
@@ -415,6 +391,12 @@ foreach name [dict keys $signal_nets] {
       set far_load $iterm
     }
   }
+  foreach iterm $diodes {
+    set node [nearest_node $edges [pin_centre $iterm]]
+    if {[dict exists $distance $node]} {
+      dict set load_node $iterm $node
+    }
+  }
   set path [list [dict get $load_node $far_load]]
   while {[set up [dict get $parent [lindex $path 0]]] ne ""} {
     set path [linsert $path 0 $up]
@@ -448,7 +430,7 @@ foreach name [dict keys $signal_nets] {
       continue
     }
     set below {}
-    foreach iterm $loads {
+    foreach iterm [dict keys $load_node] {
       set walk [dict get $load_node $iterm]
       while {$walk ne ""} {
         if {$walk eq $node} {
@@ -460,14 +442,6 @@ foreach name [dict keys $signal_nets] {
     }
     lappend chain_loads [list $index $node $below]
     set last_index $index
-  }
-
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-      odb::dbInst_destroy $inst
-      incr removed_diodes
-    }
   }
 
   # Buffers from the far end back: each drives the loads below its point, and
@@ -513,7 +487,7 @@ foreach name [dict keys $signal_nets] {
   }
   dict set changed_nets $name 1
 }
-puts "ECO: $removed_diodes antenna diodes removed, [llength $new_insts] buffers inserted"
+puts "ECO: [llength $new_insts] buffers inserted"
 
 # CLOCK LEAVES
 # A leaf whose sinks break the clock pin limit gets a second buffer of the same

@@ -609,7 +609,9 @@ branches. Every region's farthest sink lies within about 1.6 mm of its gate, whi
 gives about 1.0 (trunk) + 0.35 (gate) + 0.8 (branch) + 0.7 (leaf), 2.9 to 3.2 ns.
 We plan 3.2 ns of insertion in every region and 0.4 ns of skew, against limits of
 3.5 and 0.6 ns. clk_adc and clk_fab have local trees, planned at 1.5 ns and 0.2 ns
-against limits of 3.0 and 0.5 ns.
+against limits of 3.0 and 0.5 ns. After routing, the route stage's ECO times the
+clk_core branches again on the extracted wires and swaps the delay cell of any
+branch that lands late.
 
 Timing budget
 -------------

@@ -111,6 +111,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 220 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.44 to 3.69 ns, 0.678 ns across
+   * - :doc:`r13_route_eco`
+     - 8153d00
+     - ECO at the end of the route stage, ``make signoff`` from a clean clone, GDS, whole sign-off run
+     - +0.453 extracted (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 220 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.44 to 3.57 ns, 0.554 ns across
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

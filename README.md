@@ -11,41 +11,43 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. It has been carried through scan stitching,
-clock trees, global and detailed routing with a repair on extracted
-parasitics, fill and the GDS, and the whole sign-off run has been made on that
-layout (runs/r12). It ends in SIGNOFF OPEN with 27 checks passed.
-Timing (setup and hold at every corner in both modes), clk_core's port skew,
-the RTL proof, antennas, power, IR drop, routing, LVS and the function checks
-pass. Open are 41 slew pins at ss on four nets, 13 clock pins over 150 ps at
-tt, and the clock report's region limits (three regions 0.013 to 0.191 ns over
-3.5 ns, 0.678 ns across the regions against 0.6 ns). The final layout is the
-route stage's database with fill, shown in the picture with its signal wires
-(`scripts/layout_picture.tcl`). The table gives the targets and what has been
-measured; [runs/README.rst](runs/README.rst) lists every run, and
+The design is **not signed off**. `make signoff` has rebuilt it from a clean
+clone through scan stitching, clock trees, routing with a repair and an ECO on
+extracted parasitics, fill and the GDS, and has run the sign-off command and
+the project's own checks on that layout (runs/r13). Sign-off ends in SIGNOFF
+FAIL with 27 checks passed. Timing (setup and hold at every corner in both
+modes), clock slew and port skew, the RTL proof, antennas, power, IR drop,
+routing, DRC, LVS and the function checks pass. The clocks check fails only
+because its pending row of r12 no longer matches a miss, and that row has since
+been removed. Open are 45 slew pins at ss on four nets around the history SRAMs
+and the clock report's insertion limit in two regions (buf 3.538 and trk
+3.568 ns against 3.5 ns). The final layout is the route stage's database with
+fill, shown in the picture with its signal wires (`scripts/layout_picture.tcl`).
+The table gives the targets and what has been measured;
+[runs/README.rst](runs/README.rst) lists every run, and
 [signoff/pending](signoff/pending) every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r12 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r12 |
-| coverage of lines and branches | 90% | 99.47% / 98.95% | r12 |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r12 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r13 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r13 |
+| coverage of lines and branches | 90% | 99.47% / 98.95% | r13 |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r13 |
 | four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r12 |
-| SRAM address and mask pin transition (ss) | 0.10 ns | 4 pins over after detailed routing, worst 0.241 ns (0 over after the scan stage, r05) | r12 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r12 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.454 / 1.011 / 1.027 / 1.027 ns (front, buf, lane, trk), extracted | r12 |
-| region insertion, latest sink (ss) | 3.5 ns | 3.529 / 3.691 / 3.442 / 3.513 ns (front, buf, lane, trk), extracted | r12 |
-| skew across the four regions (ss) | 0.6 ns | 0.678 ns, extracted | r12 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.383 / 0.185 and 1.484 / 0.047 ns, extracted | r12 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.456 ns, hold +0.087 ns (worst over corners and modes, extracted) | r12 |
-| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss (1.36 mW against 53.23 mW) | r12 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69%, 126.5 mW in all | r12 |
-| router violations, opens, shorts | 0 | 0 | r12 |
-| antennas (sign-off's check) | 0 nets | 0 | r12 |
-| clock pin slew at tt | 150 ps | 13 of 8,893 pins over, worst 220 ps | r12 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r12 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r13 |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over on the final layout (r12: 4, worst 0.241 ns) | r13 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r13 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.453 / 1.009 / 1.024 / 1.024 ns (front, buf, lane, trk), extracted | r13 |
+| region insertion, latest sink (ss) | 3.5 ns | 3.497 / 3.538 / 3.439 / 3.568 ns (front, buf, lane, trk), extracted | r13 |
+| skew across the four regions (ss) | 0.6 ns | 0.554 ns, extracted | r13 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.383 / 0.185 and 1.484 / 0.047 ns, extracted | r13 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.453 ns, hold +0.081 ns (worst over corners and modes, extracted) | r13 |
+| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss (1.36 mW against 53.25 mW) | r13 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69%, 126.5 mW in all | r13 |
+| router violations, opens, shorts | 0 | 0 | r13 |
+| antennas (sign-off's check) | 0 nets | 0 | r13 |
+| clock pin slew at tt | 150 ps | 0 of 8,893 pins over, worst 128.65 ps | r13 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r13 |
 
 ## RTL freeze
 
@@ -97,13 +99,17 @@ layout: the floorplan check on the placed and the final layout, the clock report
 four-state simulation, the idle-power ratio, and the failing case of each. It
 writes `build/signoff_run.txt`.
 
-It has not yet run end to end in one invocation. The stages of r12 were run one
-at a time from the same scripts (flow at commit 6fedec8): synthesis to the scan
-stage took about 65 minutes on eight threads, the clock stage 10, global route
-with repair 11, and the route stage 67 minutes on twelve threads, its repair on
-extracted parasitics included (flow/extract.tcl runs twice in sessions of its
-own inside it). The final stage and the GDS took 1 minute and the whole
-sign-off run 30 minutes on ten cores.
+It has run from a clean clone (runs/r13), in two invocations in one folder. The
+first, at commit 97b574c, built synthesis to global route in 74 minutes on
+eight threads and was stopped in the route stage, because the ECO at that
+stage's end deleted cells, which had crashed the router in the working
+checkout. The second, at commit 8153d00, found those stages current (their
+inputs are the same files at both commits) and took 146 minutes: the route
+stage with its repair and ECO and the GDS 92 minutes on twelve threads, the
+sign-off command 33 minutes on eight cores, and the own checks 21 minutes. Its
+log is [runs/r13_signoff_run.txt](runs/r13_signoff_run.txt). The route stage
+extracts its own database three times, each time in two sessions of
+`flow/extract.tcl`, because extraction rewrites the wires that it measures.
 
 ## Layout of the repository
 

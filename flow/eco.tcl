@@ -120,9 +120,22 @@ proc wire_graph {net} {
     } else {
       set inside [lsort -integer -index 0 $inside]
     }
+    # Long segments get a node every 50 um, so that a buffer point can fall
+    # inside them.
+    set step 50000
+    set split [list [lindex $inside 0]]
     for {set i 1} {$i < [llength $inside]} {incr i} {
-      set p [lindex $inside [expr {$i - 1}]]
-      set q [lindex $inside $i]
+      lassign [lindex $inside [expr {$i - 1}]] px py
+      lassign [lindex $inside $i] qx qy
+      set length [expr {abs($qx - $px) + abs($qy - $py)}]
+      for {set along $step} {$along < $length} {incr along $step} {
+        lappend split [list [expr {$px + ($qx - $px) * $along / $length}] [expr {$py + ($qy - $py) * $along / $length}]]
+      }
+      lappend split [list $qx $qy]
+    }
+    for {set i 1} {$i < [llength $split]} {incr i} {
+      set p [lindex $split [expr {$i - 1}]]
+      set q [lindex $split $i]
       set length [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
       dict lappend edges $p [list $q $length]
       dict lappend edges $q [list $p $length]
@@ -219,22 +232,23 @@ global_route -start_incremental
 # CLOCK BALANCE
 # The clock stage balanced the clk_core branches on placement estimates, and
 # after routing the branches with a delay chain end up to 60 ps later than the
-# others. Where a branch's latest sink is past the region target less a margin,
-# the delay cell next to the branch root is swapped for the menu cell that
-# brings that sink closest below it, or the one that brings it closest to it.
-# No sink may move earlier than the target less 0.55 ns, so that the skew
-# across the regions stays within 0.6 ns, and no branch moves by more than
-# 0.25 ns, which the hold repair below can still make up.
-# The branch nets keep their extracted parasitics, so each trial is timed on
-# the routed wires.
+# others. In a region whose latest sink is past the target (the region limit
+# less 30 ps), the delay cell next to each branch root is swapped in turn,
+# latest branch first, for the menu cell that brings the region's latest sink
+# earliest. The whole region is timed for each trial, because the branches
+# share the stem that drives the delay cells. No sink may move earlier than the
+# target less 0.55 ns, so that the skew across the regions stays within 0.6 ns,
+# and no branch moves by more than 0.25 ns, which the hold repair below can
+# still make up. The branch nets keep their extracted parasitics, so each
+# trial is timed on the routed wires.
 set region_target 3.47
 set skew_target 0.55
 set largest_shift 0.25
 set chain_menu {
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_1
-  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
-  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
   sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
   sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1
 }
@@ -273,77 +287,84 @@ proc sink_range {sinks} {
 
 set changed_nets [dict create]
 set core_sinks {}
-set branches {}
+set region_sinks [dict create]
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(front|buf|lane|trk)_root_[0-9]+$} [$inst getName]]} {
-    set chain [$block findInst [$inst getName]_net_delay_0]
+    regexp {^clock_([a-z]+)_root} [$inst getName] - region
     set sinks [branch_sinks $inst]
     lappend core_sinks {*}$sinks
-    if {$chain ne "NULL"} {
-      lappend branches [list $inst $sinks]
+    dict lappend region_sinks $region {*}$sinks
+    set chain {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {_net_delay_[0-9]+$} [[$iterm getInst] getName]]} {
+        set chain [$iterm getInst]
+      }
+    }
+    if {$chain ne ""} {
+      dict lappend branches $region [list $inst $chain $sinks]
     }
   }
 }
 lassign [sink_range $core_sinks] earliest_core latest_core
 puts [format "ECO: clk_core sinks %.3f to %.3f ns before balancing" $earliest_core $latest_core]
 set earliest_allowed [expr {min($earliest_core, $region_target - $skew_target)}]
+
+# Cells are swapped, never taken out, because the router of this session
+# crashed (signal 11) on a database from which cells had been deleted
+# (runs/r13).
 set swapped {}
-foreach branch $branches {
-  lassign $branch root sinks
-  lassign [sink_range $sinks] low high
-  if {$high <= $region_target} {
+foreach region {front buf lane trk} {
+  set sinks_here [dict get $region_sinks $region]
+  lassign [sink_range $sinks_here] region_low region_high
+  set start_high $region_high
+  if {$region_high <= $region_target || ![dict exists $branches $region]} {
+    puts [format "ECO: region %s, sinks %.3f to %.3f ns, left as it is" $region $region_low $region_high]
     continue
   }
-  # The chain cell that drives the root.
-  set chain_cell {}
-  foreach iterm [[[$root findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set chain_cell [$iterm getInst]
+  set ordered {}
+  foreach branch [dict get $branches $region] {
+    lassign $branch root chain_cell sinks
+    lappend ordered [list {*}$branch [lindex [sink_range $sinks] 1]]
+  }
+  foreach branch [lsort -real -decreasing -index 3 $ordered] {
+    lassign $branch root chain_cell sinks branch_high
+    if {$region_high <= $region_target} {
+      break
+    }
+    set chain_name [$chain_cell getName]
+    set original [[$chain_cell getMaster] getName]
+    set best $original
+    set best_high $region_high
+    foreach cell $chain_menu {
+      replace_cell $chain_name $cell
+      lassign [sink_range $sinks_here] trial_low trial_high
+      lassign [sink_range $sinks] - trial_branch_high
+      if {$trial_low < $earliest_allowed || $branch_high - $trial_branch_high > $largest_shift} {
+        continue
+      }
+      if {$trial_high < $best_high - 0.001} {
+        set best $cell
+        set best_high $trial_high
+      }
+    }
+    replace_cell $chain_name $best
+    lassign [sink_range $sinks_here] region_low region_high
+    if {$best ne $original} {
+      lappend swapped $chain_name
+      puts [format "ECO: region %s, %s %s -> %s, region latest %.3f ns" $region $chain_name $original $best $region_high]
     }
   }
-  set chain_name [$chain_cell getName]
-  set original [[$chain_cell getMaster] getName]
-
-  # Each menu cell is timed in place. Cells are swapped, never taken out,
-  # because the router of this session crashed (signal 11) on a database from
-  # which cells had been deleted (runs/r13).
-  set trials {}
-  foreach cell $chain_menu {
-    replace_cell $chain_name $cell
-    lappend trials [list $cell {*}[sink_range $sinks]]
-  }
-
-  set best $original
-  set best_high $high
-  set met 0
-  foreach trial $trials {
-    lassign $trial cell trial_low trial_high
-    if {$trial_low < $earliest_allowed || $high - $trial_high > $largest_shift} {
-      continue
-    }
-    set fits [expr {$trial_high <= $region_target}]
-    if {($fits && (!$met || $trial_high > $best_high)) || (!$fits && !$met && $trial_high < $best_high)} {
-      set best $cell
-      set best_high $trial_high
-      set met $fits
-    }
-  }
-  replace_cell $chain_name $best
-  if {$best ne $original} {
-    lappend swapped $chain_name
-  }
-  lassign [sink_range $sinks] new_low new_high
-  puts [format "ECO: branch %s, %s %s -> %s, sinks %.3f-%.3f -> %.3f-%.3f ns" [$root getName] \
-    $chain_name $original $best $low $high $new_low $new_high]
+  puts [format "ECO: region %s, latest sink %.3f -> %.3f ns" $region $start_high $region_high]
 }
 
 # SIGNAL NETS
-# Buffers are put along the routed path to the farthest load, one every 600 um
-# of wire (150 um for the SRAM address and mask pins). A buffer point over an
-# SRAM moves back along the path to the nearest free spot. Each buffer drives
-# the loads and antenna diodes beyond its point.
+# buf_8 cells are put along the routed path to the farthest load, at most
+# 400 um of wire apart (150 um for the SRAM address and mask pins). A buffer
+# point over an SRAM moves back along the path to the nearest free spot. Each
+# buffer drives the loads and antenna diodes beyond its point.
 set units [$block getDbUnitsPerMicron]
-set boxes [macro_boxes $block [expr {5 * $units}]]
+set boxes [macro_boxes $block 0]
 set eco_count 0
 set new_insts {}
 foreach name [dict keys $signal_nets] {
@@ -365,12 +386,12 @@ foreach name [dict keys $signal_nets] {
     error "net $name has no driver, load or wire"
   }
 
-  set segment_length 600.0
-  set buffer_cell sky130_fd_sc_hd__buf_4
+  set segment_length 400.0
+  set end_length 80.0
+  set buffer_cell sky130_fd_sc_hd__buf_8
   foreach iterm $loads {
     if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^(addr|wmask)} [[$iterm getMTerm] getName]]} {
       set segment_length 150.0
-      set buffer_cell sky130_fd_sc_hd__buf_8
     }
   }
 
@@ -402,12 +423,25 @@ foreach name [dict keys $signal_nets] {
     set path [linsert $path 0 $up]
   }
   set wire_length [expr {$far_distance / double($units)}]
-  set cuts [expr {max(1, int(ceil($wire_length / $segment_length)) - 1)}]
 
-  # Cut points along the path, from the far end back.
+  # Cut points along the path, from the far end back. On a long wire the last
+  # buffer stands 80 um before the farthest load, where the antenna diodes of
+  # the SRAM inputs sit, and the rest share the wire before it evenly.
+  set targets {}
+  if {$wire_length > 2.0 * $end_length} {
+    set span [expr {$far_distance - $end_length * $units}]
+    set cuts [expr {int(ceil($span / ($segment_length * $units)))}]
+    for {set cut $cuts} {$cut >= 1} {incr cut -1} {
+      lappend targets [expr {$span * $cut / double($cuts)}]
+    }
+  } else {
+    set cuts [expr {max(1, int(ceil($wire_length / $segment_length)) - 1)}]
+    for {set cut $cuts} {$cut >= 1} {incr cut -1} {
+      lappend targets [expr {$far_distance * $cut / ($cuts + 1.0)}]
+    }
+  }
   set points {}
-  for {set cut $cuts} {$cut >= 1} {incr cut -1} {
-    set target [expr {$far_distance * $cut / ($cuts + 1.0)}]
+  foreach target $targets {
     for {set i 1} {$i < [llength $path]} {incr i} {
       set node [lindex $path $i]
       if {[dict get $distance $node] >= $target} {
@@ -442,6 +476,36 @@ foreach name [dict keys $signal_nets] {
     }
     lappend chain_loads [list $index $node $below]
     set last_index $index
+  }
+
+  # A diode that no buffer point leads to, where the wire loops back or the
+  # diode's stub was not joined, goes with the nearest buffer point rather
+  # than stay on the driver's net.
+  set placed [dict create]
+  foreach entry $chain_loads {
+    foreach iterm [lindex $entry 2] {
+      dict set placed $iterm 1
+    }
+  }
+  foreach iterm $diodes {
+    if {[dict exists $placed $iterm]} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    set nearest -1
+    set nearest_distance [expr {abs($x - [lindex $root 0]) + abs($y - [lindex $root 1])}]
+    for {set i 0} {$i < [llength $chain_loads]} {incr i} {
+      lassign [lindex [lindex $chain_loads $i] 1] u v
+      set distance [expr {abs($x - $u) + abs($y - $v)}]
+      if {$distance < $nearest_distance} {
+        set nearest $i
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest >= 0} {
+      set entry [lindex $chain_loads $nearest]
+      lset chain_loads $nearest 2 [linsert [lindex $entry 2] end $iterm]
+    }
   }
 
   # Buffers from the far end back: each drives the loads below its point, and

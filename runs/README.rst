@@ -120,6 +120,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 220 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.44 to 3.57 ns, 0.554 ns across
+   * - :doc:`r14_eco_buffers`
+     - e8310cf
+     - route stage with the changed ECO, final stage; sign-off slack, clocks and electrical only
+     - +0.456 extracted (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 220 before repair
+     - 0 router violations; DRC and LVS not run
+     - regions 3.48 to 3.66 ns, 0.576 ns across
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -14,18 +14,19 @@ registers are in [doc/interface.rst](doc/interface.rst).
 The design is **not signed off**. `make signoff` has rebuilt it from a clean
 clone through scan stitching, clock trees, routing with a repair and an ECO on
 extracted parasitics, fill and the GDS, and has run the sign-off command and
-the project's own checks on that layout (runs/r13). Sign-off ends in SIGNOFF
-FAIL with 27 checks passed. Timing (setup and hold at every corner in both
-modes), clock slew and port skew, the RTL proof, antennas, power, IR drop,
-routing, DRC, LVS and the function checks pass. The clocks check fails only
-because its pending row of r12 no longer matches a miss, and that row has since
-been removed. Open are 45 slew pins at ss on four nets around the history SRAMs
-and the clock report's insertion limit in two regions (buf 3.538 and trk
-3.568 ns against 3.5 ns). The final layout is the route stage's database with
-fill, shown in the picture with its signal wires (`scripts/layout_picture.tcl`).
-The table gives the targets and what has been measured;
-[runs/README.rst](runs/README.rst) lists every run, and
-[signoff/pending](signoff/pending) every open item.
+the project's own checks on that layout (runs/r13, flow at 8153d00). Sign-off
+ended there in SIGNOFF FAIL with 27 checks passed: timing, clock slew and port
+skew, the RTL proof, antennas, power, IR drop, routing, DRC, LVS and the
+function checks pass, the clocks check failed only on a stale pending row, and
+45 slew pins on the history SRAMs' write-data nets were open. The ECO was then
+changed (commit e8310cf) and the route stage run again (runs/r14). On that
+layout the slack, clocks and electrical checks pass; the rest of sign-off and
+`make signoff` were not run on it. The clock report misses its insertion limit
+in three regions (front 3.517, buf 3.663, trk 3.595 ns against 3.5 ns), where
+r13 missed it in two. The picture is the r13 layout with its signal wires
+(`scripts/layout_picture.tcl`). The table gives the targets and what has been
+measured, and the run that measured it; [runs/README.rst](runs/README.rst) lists
+every run, and [signoff/pending](signoff/pending) every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,16 +38,17 @@ The table gives the targets and what has been measured;
 | scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r13 |
 | SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over on the final layout (r12: 4, worst 0.241 ns) | r13 |
 | utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r13 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.453 / 1.009 / 1.024 / 1.024 ns (front, buf, lane, trk), extracted | r13 |
-| region insertion, latest sink (ss) | 3.5 ns | 3.497 / 3.538 / 3.439 / 3.568 ns (front, buf, lane, trk), extracted | r13 |
-| skew across the four regions (ss) | 0.6 ns | 0.554 ns, extracted | r13 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.383 / 0.185 and 1.484 / 0.047 ns, extracted | r13 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.453 ns, hold +0.081 ns (worst over corners and modes, extracted) | r13 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.467 / 1.045 / 1.060 / 1.060 ns (front, buf, lane, trk), extracted | r14 |
+| region insertion, latest sink (ss) | 3.5 ns | 3.517 / 3.663 / 3.475 / 3.595 ns (front, buf, lane, trk), extracted; r13 3.497 / 3.538 / 3.439 / 3.568 | r14 |
+| skew across the four regions (ss) | 0.6 ns | 0.576 ns, extracted | r14 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.384 / 0.185 and 1.484 / 0.047 ns, extracted | r14 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.456 ns, hold +0.053 ns (worst over corners and modes, extracted) | r14 |
 | idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss (1.36 mW against 53.25 mW) | r13 |
 | static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69%, 126.5 mW in all | r13 |
 | router violations, opens, shorts | 0 | 0 | r13 |
 | antennas (sign-off's check) | 0 nets | 0 | r13 |
-| clock pin slew at tt | 150 ps | 0 of 8,893 pins over, worst 128.65 ps | r13 |
+| clock pin slew at tt | 150 ps | 0 pins over (clocks check passes); r13 worst 128.65 ps | r14 |
+| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes (r13: 45 slew pins over at ss) | r14 |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r13 |
 
 ## RTL freeze

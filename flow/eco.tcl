@@ -235,7 +235,8 @@ global_route -start_incremental
 # others. In a region whose latest sink is past the target (the region limit
 # less 30 ps), the delay cell next to each branch root is swapped in turn,
 # latest branch first, for the menu cell that brings the region's latest sink
-# earliest. The whole region is timed for each trial, because the branches
+# earliest (of those within 3 ps, the one that ends its own branch earliest).
+# The whole region is timed for each trial, because the branches
 # share the stem that drives the delay cells. No sink may move earlier than the
 # target less 0.55 ns, so that the skew across the regions stays within 0.6 ns,
 # and no branch moves by more than 0.25 ns, which the hold repair below can
@@ -334,8 +335,12 @@ foreach region {front buf lane trk} {
     }
     set chain_name [$chain_cell getName]
     set original [[$chain_cell getMaster] getName]
-    set best $original
-    set best_high $region_high
+    # Of the cells that leave the region's latest sink within 3 ps of the
+    # earliest trial, the one that ends this branch earliest is taken. In r14
+    # the earliest trial alone made a branch that was not the latest 0.25 ns
+    # slower for 2 ps on the region (a lighter load on the shared stem), and
+    # once routed again that branch held the region's latest sink.
+    set trials [list [list $original $region_high $branch_high]]
     foreach cell $chain_menu {
       replace_cell $chain_name $cell
       lassign [sink_range $sinks_here] trial_low trial_high
@@ -343,11 +348,16 @@ foreach region {front buf lane trk} {
       if {$trial_low < $earliest_allowed || $branch_high - $trial_branch_high > $largest_shift} {
         continue
       }
-      if {$trial_high < $best_high - 0.001} {
-        set best $cell
-        set best_high $trial_high
+      lappend trials [list $cell $trial_high $trial_branch_high]
+    }
+    set lowest [lindex [lsort -real -index 1 $trials] 0 1]
+    set near {}
+    foreach trial $trials {
+      if {[lindex $trial 1] <= $lowest + 0.003} {
+        lappend near $trial
       }
     }
+    set best [lindex [lsort -real -index 2 $near] 0 0]
     replace_cell $chain_name $best
     lassign [sink_range $sinks_here] region_low region_high
     if {$best ne $original} {

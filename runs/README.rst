@@ -122,12 +122,12 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - regions 3.44 to 3.57 ns, 0.554 ns across
    * - :doc:`r14_eco_buffers`
      - e8310cf
-     - route stage with the changed ECO, final stage; sign-off slack, clocks and electrical only
+     - route stage with the changed ECO, final stage, GDS; whole sign-off run in the working checkout: SIGNOFF PASS
      - +0.456 extracted (sign-off)
      - 0
      - +0.053 (sign-off)
      - 220 before repair
-     - 0 router violations; DRC and LVS not run
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.48 to 3.66 ns, 0.576 ns across
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route

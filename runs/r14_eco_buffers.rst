@@ -1,5 +1,5 @@
-r14: ECO with buf_8 chains and region-wide clock trials (partial sign-off)
-=======================================================================
+r14: ECO with buf_8 chains and region-wide clock trials (whole sign-off)
+========================================================================
 
 r13 left two misses that came from the ECO itself (see :doc:`r13_route_eco`):
 ``din0[25]`` of the history SRAMs at 1.30 ns, whose one buffer had stepped back
@@ -75,9 +75,28 @@ two of the new buffers (``eco_buffer_4`` and ``eco_buffer_5`` on the 1.9 mm
 net) stand in the write channel that carries the trunk, and the router moves
 neighbouring wires when it routes the changed nets. Which wires moved was not
 looked into in this run. The buf region's latest sink is now
-``u_sweep_buffer.write_data_q[2][1]`` (3.663 ns), on a branch whose delay cell
-became dlymetal6s2s_1.
+``u_sweep_buffer.write_data_q[2][1]`` (3.663 ns), on ``clock_buf_root_2``,
+whose delay cell the ECO had swapped from clkbuf_2 to dlygate4sd1_1 (0.46 ns at
+ss, about 0.25 ns slower) for 2 ps on the region's latest sink in the session.
+The path from the clk_core pin to that sink, timed on the final extraction:
+trunk 1.045, gate 0.406, stem 0.234, delay cell 0.460, root 0.551 (0.285 pF),
+mid 0.385, tap 0.246, leaf 0.264 ns.
 
-Not run on this layout: DRC, LVS, routing, antenna, power, IR, the function
-checks on its netlist, the shift simulation and idle power. The layout picture
-in the README is r13's.
+Whole sign-off on this layout
+-----------------------------
+
+``signoff run signoff/maluku_fsi.toml -j 4`` in the working checkout, after the
+r14 final stage. The first attempt read a GDS streamed from the r13 layout,
+since only the final database had been written again; its LVS failed (2,679
+database shapes missing from the GDS, 230 cells differing), and it was
+stopped. ``make final`` then streamed the GDS of this layout, and the run was
+repeated from the start:
+
+``SIGNOFF PASS maluku_fsi: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`` (check lines in ``runs/r14_signoff_summary.txt``). Setup +0.456 ns,
+hold +0.053 ns, power 126.5 mW, 40,706 endpoints timed; DRC, LVS, routing,
+antenna, IR, gatesim 24 of 24, mutants and the record check pass.
+
+This is the first run that signs the block off, but in the working checkout,
+not from a clean clone. The shift simulation and idle power were not run on this
+layout. The layout picture in the README is r13's.

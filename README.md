@@ -11,22 +11,20 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. `make signoff` has rebuilt it from a clean
-clone through scan stitching, clock trees, routing with a repair and an ECO on
-extracted parasitics, fill and the GDS, and has run the sign-off command and
-the project's own checks on that layout (runs/r13, flow at 8153d00). Sign-off
-ended there in SIGNOFF FAIL with 27 checks passed: timing, clock slew and port
-skew, the RTL proof, antennas, power, IR drop, routing, DRC, LVS and the
-function checks pass, the clocks check failed only on a stale pending row, and
-45 slew pins on the history SRAMs' write-data nets were open. The ECO was then
-changed (commit e8310cf) and the route stage run again (runs/r14). On that
-layout the slack, clocks and electrical checks pass; the rest of sign-off and
-`make signoff` were not run on it. The clock report misses its insertion limit
-in three regions (front 3.517, buf 3.663, trk 3.595 ns against 3.5 ns), where
-r13 missed it in two. The picture is the r13 layout with its signal wires
-(`scripts/layout_picture.tcl`). The table gives the targets and what has been
-measured, and the run that measured it; [runs/README.rst](runs/README.rst) lists
-every run, and [signoff/pending](signoff/pending) every open item.
+The sign-off command passes on the r14 layout: `signoff run
+signoff/maluku_fsi.toml` ended in SIGNOFF PASS with 30 checks passed (runs/r14,
+in the working checkout after the route and final stages; timing in both modes
+at every corner, clock slew, electrical, the RTL proof, antennas, power, IR
+drop, routing, DRC, LVS and the function checks). `make signoff` from a clean
+clone last ran on r13 (flow at 8153d00), which ended in SIGNOFF FAIL with 27
+checks passed, on a stale pending row and 45 slew pins that the r14 ECO
+removed. The project's own clock
+report still misses its region insertion limit (front 3.517, buf 3.663, trk
+3.595 ns against 3.5 ns on r14), so the block is not handed off: see
+[signoff/pending](signoff/pending). The picture is the r13 layout with its
+signal wires (`scripts/layout_picture.tcl`). The table gives the targets and
+what has been measured, and the run that measured it;
+[runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|

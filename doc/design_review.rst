@@ -83,12 +83,13 @@ review and S1 to S5 from the second.
        planned.
      - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
        1.116 ns at the east gates), then ``make clock-report``. The gates meet
-       1.2 ns on the routed layout (r12: 0.45 to 1.03 ns). With the clock
-       stage's own region trees the regions end at 3.442 to 3.691 ns and
-       span 0.678 ns on the routed layout (r12; r11 with the tree builder:
-       4.67 to 5.23 ns and 1.80 ns). lane meets 3.5 ns; front, buf and trk
-       miss it by 0.029, 0.191 and 0.013 ns, and the skew across the regions
-       misses 0.6 ns, which is open
+       1.2 ns on the routed layout (r15: 0.454 to 1.028 ns). With the clock
+       stage's own region trees and the route stage's ECO the regions end at
+       3.444 to 3.549 ns and span 0.524 ns on the final layout of r15 (r12
+       without the ECO: 3.442 to 3.691 ns and 0.678 ns; r11 with the tree
+       builder: 4.67 to 5.23 ns and 1.80 ns). front and lane meet 3.5 ns and
+       the skew across the regions meets 0.6 ns; buf and trk miss 3.5 ns by
+       0.049 and 0.040 ns, which is open
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.
@@ -101,7 +102,9 @@ review and S1 to S5 from the second.
        but some exceed the flow's own 0.10 ns after routing (r09: 5, up to
        0.34 ns at wmask0[2] of u_sram_c3_s0; r12: 4 after detailed routing,
        up to 0.241 ns at addr1[8] of u_sram_c3_s0, all on the two SRAMs of
-       channel c3), which is open
+       channel c3). Since the route stage's ECO buffers those nets, the final
+       layout of r13 has none over 0.10 ns; this was not measured again on
+       r15
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

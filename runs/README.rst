@@ -129,6 +129,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 220 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.48 to 3.66 ns, 0.576 ns across
+   * - :doc:`r15_release`
+     - d730edf
+     - ECO keeps the fastest cell among near-equal swaps; ``make signoff`` from a clean clone: SIGNOFF PASS
+     - +0.456 extracted (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 220 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.44 to 3.55 ns, 0.524 ns across
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

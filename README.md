@@ -11,43 +11,40 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-The sign-off command passes on the r14 layout: `signoff run
-signoff/maluku_fsi.toml` ended in SIGNOFF PASS with 30 checks passed (runs/r14,
-in the working checkout after the route and final stages; timing in both modes
-at every corner, clock slew, electrical, the RTL proof, antennas, power, IR
-drop, routing, DRC, LVS and the function checks). `make signoff` from a clean
-clone last ran on r13 (flow at 8153d00), which ended in SIGNOFF FAIL with 27
-checks passed, on a stale pending row and 45 slew pins that the r14 ECO
-removed. The project's own clock
-report still misses its region insertion limit (front 3.517, buf 3.663, trk
-3.595 ns against 3.5 ns on r14), so the block is not handed off: see
-[signoff/pending](signoff/pending). The picture is the r13 layout with its
-signal wires (`scripts/layout_picture.tcl`). The table gives the targets and
-what has been measured, and the run that measured it;
-[runs/README.rst](runs/README.rst) lists every run.
+The sign-off command passes: `make signoff` rebuilt the block from a clean
+clone at commit d730edf (runs/r15) and `signoff run signoff/maluku_fsi.toml`
+ended in SIGNOFF PASS with 29 checks passed (timing in both modes at every
+corner, clock slew, electrical, the RTL proof, antennas, power, IR drop,
+routing, DRC, LVS and the function checks; the lock check had no lock folder in
+that clone). The block is not handed off: the project's own clock report
+misses its region insertion limit in two regions (buf 3.549 and trk 3.540 ns
+against 3.5 ns), which stays open in [signoff/pending](signoff/pending). The
+picture is the r15 layout with its signal wires (`scripts/layout_picture.tcl`).
+The table gives the targets and what has been measured, and the run that
+measured it; [runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r13 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r13 |
-| coverage of lines and branches | 90% | 99.47% / 98.95% | r13 |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r13 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r15 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r15 |
+| coverage of lines and branches | 90% | 99.47% / 98.95% | r15 |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r15 |
 | four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r13 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r15 |
 | SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over on the final layout (r12: 4, worst 0.241 ns) | r13 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r13 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.467 / 1.045 / 1.060 / 1.060 ns (front, buf, lane, trk), extracted | r14 |
-| region insertion, latest sink (ss) | 3.5 ns | 3.517 / 3.663 / 3.475 / 3.595 ns (front, buf, lane, trk), extracted; r13 3.497 / 3.538 / 3.439 / 3.568 | r14 |
-| skew across the four regions (ss) | 0.6 ns | 0.576 ns, extracted | r14 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.384 / 0.185 and 1.484 / 0.047 ns, extracted | r14 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.456 ns, hold +0.053 ns (worst over corners and modes, extracted) | r14 |
-| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss (1.36 mW against 53.25 mW) | r13 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69%, 126.5 mW in all | r13 |
-| router violations, opens, shorts | 0 | 0 | r13 |
-| antennas (sign-off's check) | 0 nets | 0 | r13 |
-| clock pin slew at tt | 150 ps | 0 pins over (clocks check passes); r13 worst 128.65 ps | r14 |
-| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes (r13: 45 slew pins over at ss) | r14 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r13 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed (r13); 46.59% on the final layout, fill left out | r15 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.454 / 1.013 / 1.028 / 1.028 ns (front, buf, lane, trk), extracted | r15 |
+| region insertion, latest sink (ss) | 3.5 ns | 3.499 / 3.549 / 3.444 / 3.540 ns (front, buf, lane, trk), extracted; buf and trk over, open | r15 |
+| skew across the four regions (ss) | 0.6 ns | 0.524 ns, extracted | r15 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.383 / 0.185 and 1.484 / 0.047 ns, extracted | r15 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.456 ns, hold +0.082 ns (worst over corners and modes, extracted) | r15 |
+| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss | r15 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69% (11.1 mV), 126.5 mW in all | r15 |
+| router violations, opens, shorts | 0 | 0 | r15 |
+| antennas (sign-off's check) | 0 nets | 0 | r15 |
+| clock pin slew at tt | 150 ps | 0 pins over (clocks check passes) | r15 |
+| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes (r13: 45 slew pins over at ss) | r15 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r15 |
 
 ## RTL freeze
 
@@ -99,15 +96,16 @@ layout: the floorplan check on the placed and the final layout, the clock report
 four-state simulation, the idle-power ratio, and the failing case of each. It
 writes `build/signoff_run.txt`.
 
-It has run from a clean clone (runs/r13), in two invocations in one folder. The
-first, at commit 97b574c, built synthesis to global route in 74 minutes on
-eight threads and was stopped in the route stage, because the ECO at that
-stage's end deleted cells, which had crashed the router in the working
-checkout. The second, at commit 8153d00, found those stages current (their
-inputs are the same files at both commits) and took 146 minutes: the route
-stage with its repair and ECO and the GDS 92 minutes on twelve threads, the
-sign-off command 33 minutes on eight cores, and the own checks 21 minutes. Its
-log is [runs/r13_signoff_run.txt](runs/r13_signoff_run.txt). The route stage
+It last ran from a clean clone in runs/r15, in three invocations of make in one
+folder. `make scan` and `make groute`, started at commit 8f5c90e, built synthesis to
+scan stitching in 42 minutes and the clock stage and global routing in 24, on
+eight threads. `make signoff`, at commit d730edf (which changes only the
+route stage's ECO and the records), found those stages current and took 148
+minutes: the route stage with its repair and ECO, the final stage and the GDS
+98 minutes with routing on twelve threads, the sign-off command 29 minutes on
+eight cores, and the own checks 21 minutes. So the whole rebuild took about
+3.6 hours on 15 cores. Its log is
+[runs/r15_signoff_run.txt](runs/r15_signoff_run.txt). The route stage
 extracts its own database three times, each time in two sessions of
 `flow/extract.tcl`, because extraction rewrites the wires that it measures.
 

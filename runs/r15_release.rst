@@ -113,6 +113,9 @@ On the r14 global-route database in a scratch copy it bypassed one buf cell
 and four trk cells (buf estimated at 3.554 ns, held by the skew bound on the
 next branch; trk at 3.475 ns), and detailed routing of the changes ended with 0
 violations, setup +0.47 and hold +0.08 ns on the route stage's extraction. The
-clock report could not judge that layout: the five bypassed cells' output nets
-are clock nets with one pin and no wire, and the report stops on any clock net
-without a wire.
+clock report stops on that layout, since the five bypassed cells' output nets
+are clock nets with one pin and no wire. A scratch copy of the report that
+passes over nets with fewer than two pins (not in the repository) read front
+3.499, buf 3.571, lane 3.443 and trk 3.530 ns, and 0.600 ns across the regions
+(buf's earliest sink 2.971 ns). That is worse than r15 on buf and across the
+regions, and only 10 ps better on trk, so the bypass was left out.

@@ -25,7 +25,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -129,6 +129,11 @@ four-state-cases:
 clock-report: $(FINAL_DB) $(SRAM_VIEWS)
 	CLOCK_DB=$(FINAL_DB) CLOCK_OUT=build/clock_report/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
 
+# The same figures at ff, for the integration notes; the limits are judged at ss.
+clock-report-ff: $(FINAL_DB) $(SRAM_VIEWS)
+	CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=ff_n40C_1v95 CLOCK_RULES=min CLOCK_OUT=build/clock_report_ff/clock_report.txt \
+	  $(OPENROAD) scripts/clock_report.tcl
+
 clock-report-cases: $(TRUNK_DB) $(SRAM_VIEWS)
 	$(OPENROAD) tests/cases/clock_report_bad.tcl
 
@@ -140,6 +145,14 @@ idle-power: $(FINAL_DB) $(SRAM_VIEWS)
 
 idle-power-cases: $(FINAL_DB) $(SRAM_VIEWS)
 	IDLE_DB=$(FINAL_DB) tests/cases/idle_power_bad.sh $(FLOW_DIR)/final/$(DESIGN).v
+
+# The gate, region and local clock figures of the clock report and the idle
+# power ratio, in one document; the same with a figure missing must fail.
+trunk-report:
+	scripts/trunk_report.py
+
+trunk-report-cases:
+	tests/cases/trunk_report_bad.sh
 
 # A shift through all 12 chains of the final netlist, and the same with one
 # chain cut, which must fail.

@@ -1,9 +1,10 @@
 maluku-fsi integration notes
 ============================
 
-maluku-fsi is delivered as one hardened block with its GDS, LEF, Liberty views at
-ss, tt and ff, the final netlist, SPEF and the SDC of each mode. These notes list
-what the chip top must provide.
+maluku-fsi is delivered as one hardened block with its GDS, a LEF abstract,
+Liberty timing models at ss, tt and ff, the final netlist, SPEF and the SDC of
+each mode (see Views below). These notes give what the chip top needs to place,
+time and feed the block. Figures name the run that measured them.
 
 Placement and pins
 ------------------
@@ -30,9 +31,71 @@ Clocks and resets
 - ``rst_fab_n`` must be the fabric's HRESETn, asserted asynchronously and released
   on a ``clk_fab`` edge with the AHB input budget. ``rst_core_n`` and ``rst_adc_n``
   may be asynchronous.
-- Every reset needs its minimum length with all three clocks running (see
-  :doc:`interface`).
+- Every reset needs its minimum length with all three clocks running: 6 clk_adc
+  cycles (150 ns) for ``rst_core_n`` and ``rst_adc_n``, and 10 clk_fab cycles
+  (200 ns) for ``rst_fab_n``. A power-on sequence starts the three clocks,
+  asserts all three resets for at least these lengths, and releases them in any
+  order. Each reset is synchronized inside the block to the clocks that it
+  resets (see :doc:`interface`).
 - ``test_mode`` and ``scan_en`` must be tied low in functional use.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The block's clocks are propagated inside it, from each clock pin to the clock
+pins of its flops and SRAMs. The top balances its own clock tree against these
+arrivals. They are rising-edge late arrivals with extracted parasitics, from
+``make clock-report`` at ss and ``make clock-report-ff`` at ff on the r15
+final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - earliest at ss (ns)
+     - latest at ss (ns)
+     - earliest at ff (ns)
+     - latest at ff (ns)
+   * - clk_core, front region (2,171)
+     - 3.068
+     - 3.499
+     - 1.127
+     - 1.333
+   * - clk_core, buf region (437)
+     - 3.026
+     - 3.549
+     - 1.132
+     - 1.340
+   * - clk_core, lane region (2,416)
+     - 3.112
+     - 3.444
+     - 1.176
+     - 1.298
+   * - clk_core, trk region (2,867)
+     - 3.224
+     - 3.540
+     - 1.220
+     - 1.338
+   * - clk_core, ungated clock_control flops (21)
+     - 3.347
+     - 3.710
+     - 1.247
+     - 1.363
+   * - clk_adc (836)
+     - 2.198
+     - 2.383
+     - 0.795
+     - 0.872
+   * - clk_fab (165)
+     - 1.437
+     - 1.484
+     - 0.550
+     - 0.568
+
+The AHB-Lite, result and scan budgets below count from the mean register clock
+arrival of their clock, so the top times those ports against a clock that
+arrives later than at the pin by that mean. The ADC budget counts from
+``clk_adc`` at its pin, because the receiver forwards the clock with the data.
 
 Timing budgets
 --------------
@@ -52,6 +115,60 @@ Timing budgets
    * - sweep_trigger
      - asynchronous, high and low for at least 30 ns each
 
+Scan
+----
+
+The block holds 12 scan chains of mux-D scan flops, stitched by region so that
+each chain shifts on one clock. Shift runs at 25 MHz (40 ns on each clock) with
+``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate and
+bypasses the reset synchronizers, so a shift reaches every flop. The 21 flops
+of ``clock_control`` on the ungated clk_core trunk are on no chain. The chains
+below are those of the scan stage of r15 (``build/flow/scan/scan_report.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - region
+     - flops
+   * - 0, 1
+     - ``scan_in[0:1]``, ``scan_out[0:1]``
+     - clk_core
+     - front
+     - 1,085 and 1,086
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - clk_core
+     - buf
+     - 421
+   * - 3 to 6
+     - ``scan_in[3:6]``, ``scan_out[3:6]``
+     - clk_core
+     - lane
+     - 604 each
+   * - 7 to 9
+     - ``scan_in[7:9]``, ``scan_out[7:9]``
+     - clk_core
+     - trk
+     - 954, 954 and 955
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - clk_adc
+     - adc
+     - 836
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - clk_fab
+     - fab
+     - 165
+
+The shift mode's SDC (``constraints/shift.sdc``) gives 8.0 ns of input and output
+delay on the scan ports against the mean register clock arrival of the chain's
+clock. ``make shift-sim`` shifts a pattern through all 12 chains of the final
+netlist.
+
 Power
 -----
 
@@ -62,5 +179,13 @@ the die's west and east edges. met5 is the kit's top metal, so the top feeds the
 block by continuing its own met5 straps onto the block's at both edges. Sign-off
 takes the block as fed at both ends of every eighth strap of each rail (about
 218 um apart), which is the pitch of the top's grid that we plan for. The static IR-drop limit of 3% per rail
-is shared between the block and the top, since their drops add, and the block's
-own share is stated with the sign-off figures.
+is shared between the block and the top, since their drops add. The block's own
+static drop at ss, with each SRAM at 6 mW, is 0.694% (11.1 mV) in r15, so the top
+may drop up to 2.3% (about 36 mV) at the block's edges.
+
+Sign-off's power analysis of the workload run at ss gives 126.5 mW in all (r15),
+with the SRAMs at the 6 mW that the specification's limits give them, since the
+SRAM's Liberty view carries no power. On the final netlist with parasitics
+extracted at ss, ``make idle-power`` gives 53.2 mW of standard-cell power in the
+workload's full-load window and 1.36 mW in its idle window (``RUN`` clear with
+the ADC streaming), a ratio of 2.55% (r15). Both SRAM figures are estimates.

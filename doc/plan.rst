@@ -555,16 +555,35 @@ a valid and full pair into ``result_fifo``. The bridge's core side hands each ho
 access to ``reg_file`` as a request with write, word address and data, and gets a
 done pulse with read data.
 
+Size
+----
+
+Synthesis gives 79,150 standard cells (79,160 instances with the ten SRAMs) and
+0.525 mm2 of standard-cell area with six lanes. The area is the 0.5 mm2 that the
+outline was planned for. The count is about twice the statement of work's 38,000,
+because the flow maps for delay at 13.333 ns (a Kogge-Stone carry tree and ABC's
+``map`` with buffering and sizing), which gives many small cells. One zoom lane
+comes to 7,081 cells with the flow's script and 3,251 with ABC's stock script, and
+the stock adders leave the 38-bit accumulate path at about 14.8 ns. The
+specification's planned ceiling is 76,000 cells, and its size check allows 1.5
+times that.
+
+Four lanes would come nearest 38,000 cells (about 64,900), but a sweep pair would
+then take about 65,500 cycles against the 46,000-cycle limit of 1.5 kHz sweeps.
+Six lanes is the smallest count that meets it (runs/r01).
+
 Floorplan
 ---------
 
 Utilization is standard-cell area with taps plus macro area, over core area, on the
 placed database with scan flops. The ten SRAMs (683.1 x 416.54 um each) take
 2.845 mm2. With about 0.5 mm2 of standard cells, 45% needs a core of about
-7.4 mm2, which at 3:2 is about 3,340 x 2,230 um. The outline is fixed at RTL freeze
-from the measured cell area. The first synthesis gave 578,480 um2 of cells, counted
-at scan-flop size with taps, for a core of 3,417.8 x 2,279.4 um inside a die of
-3,438.0 x 2,301.1 um.
+7.4 mm2, which at 3:2 is about 3,340 x 2,230 um. The outline was fixed at RTL
+freeze from the measured cell area: 581,022 um2 of cells counted at scan-flop
+size and 81,812 um2 of taps gave a core of 3,419.18 x 2,279.36 um (45.01%) inside
+a die of 3,439.42 x 2,301.12 um, 7.915 mm2. ``flow/floorplan.tcl`` holds these
+figures as constants, so later synthesis or ECO changes leave the outline as it
+is, and the floorplan check reports the utilization that they give.
 
 - The south-west 200 x 200 um corner is kept free for the chip's process and
   temperature monitor. It has no rows, no cells and no met1 to met3 shapes. The met4
@@ -582,8 +601,12 @@ at scan-flop size with taps, for a core of 3,417.8 x 2,279.4 um inside a die of
   because dout1 can drive only 27.6 fF.
 - Every SRAM address and mask pin is driven by a register or strong buffer beside
   the pin. The Liberty view sets a 0.04 ns transition limit on addr0, wmask0 and
-  addr1 that no routed cell meets at ss (a buf_16 reaches 0.049 ns), so the SDC sets
-  its own limit on those pins and the Liberty figure is listed as a macro pin limit.
+  addr1 that no routed cell meets at ss (a buf_16 reaches 0.049 ns). The flow's
+  run-time copy of the view asks 0.10 ns of these pins, and repair works to that.
+  An SDC cannot set a transition limit on a pin (OpenSTA stops with STA-0100), so
+  sign-off holds them to the design-wide 0.75 ns and lists the Liberty figure as a
+  macro pin limit. The flow measures them against 0.10 ns at placement and on the
+  final routes (``sram_pins.txt`` of the place and route stages).
 - The lanes form a column east of the stack, with the broadcast register midway
   along its west side between the two read channels.
 - The two history SRAMs stand at the middle of the east edge, the lower one MX and

@@ -11,7 +11,7 @@ file mkdir $out_dir
 
 # CELL AREA
 # Flops are counted at the size of their scan twins, which replace them before
-# placement, so that the placed database lands on the target utilization.
+# placement.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -70,103 +70,82 @@ proc snap_sram_y {bottom} {
 }
 
 # OUTLINE
-# The core is sized for 45% utilization at 3:2 from the cell and macro areas.
-# Taps are only known once the rows exist, so the outline is made, tapped and
-# measured, and made again with the taps' share until it lands.
-set utilization 0.45
-set aspect 1.5
+# The core and die are frozen at RTL freeze: 3:2 at 45% utilization of the
+# cell area with scan flops and the macros, taps included (doc/plan.rst). The
+# utilization that this outline gives is printed here and judged at placement.
 set site_width 0.46
 set row_height 2.72
-# About 10 um on each side, on the site grid so that the core is not snapped.
+set core_w 3419.18
+set core_h 2279.36
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set keepout 200.0
-set tap_share 0.0
 
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-  set core_w [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-  set core_h [expr {round($core_w / $aspect / $row_height) * $row_height}]
-  set core_lx $margin_x
-  set core_ly $margin_y
-  set core_ux [expr {$core_lx + $core_w}]
-  set core_uy [expr {$core_ly + $core_h}]
-  set die_w [expr {$core_ux + $margin_x}]
-  set die_h [expr {$core_uy + $margin_y}]
-  initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $core_lx $core_ly $core_ux $core_uy] -site unithd
-  source $platform_dir/make_tracks.tcl
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$core_lx + $core_w}]
+set core_uy [expr {$core_ly + $core_h}]
+set die_w [expr {$core_ux + $margin_x}]
+set die_h [expr {$core_uy + $margin_y}]
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $core_lx $core_ly $core_ux $core_uy] -site unithd
+source $platform_dir/make_tracks.tcl
 
-  # Sweep SRAMs: four rows of ping (west) and pong (east), channels A1, A2, B1
-  # and B2 from the south. Odd rows are mirrored so that port 0 faces a write
-  # channel and port 1 a read channel.
-  set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
-  set stack_h [expr {4 * $sram_height + 3 * $sram_gap}]
-  set stack_y [expr {$core_mid_y - $stack_h / 2.0}]
-  foreach channel {0 1 2 3} orient {R0 MX R0 MX} {
-    set y [snap_sram_y [expr {$stack_y + $channel * ($sram_height + $sram_gap)}]]
-    foreach set {0 1} {
-      set x [expr {$stack_x + $set * ($sram_width + $sram_gap)}]
-      set x [expr {round($x / $site_width) * $site_width}]
-      place_macro -macro_name [[dict get $sweep_srams $channel $set] getName] -location [list $x $y] -orientation $orient -exact
-    }
-  }
-
-  # History SRAMs: flush with the east edge around its middle, lower one mirrored,
-  # so that port 0 of both faces the channel between them.
-  set x [expr {floor(($core_ux - $sram_width) * 200.0) / 200.0}]
-  set lower_y [snap_sram_y [expr {$core_mid_y - $sram_gap / 2.0 - $sram_height}]]
-  set upper_y [snap_sram_y [expr {$core_mid_y + $sram_gap / 2.0}]]
-  place_macro -macro_name [[dict get $history_srams a] getName] -location [list $x $lower_y] -orientation MX -exact
-  place_macro -macro_name [[dict get $history_srams b] getName] -location [list $x $upper_y] -orientation R0 -exact
-
-  # Keep-out for the process and temperature monitor: no rows, cells or met1 to
-  # met3 shapes in the south-west corner. met4 and met5 straps may cross it.
-  set keepout_dbu [expr {round($keepout * $dbu)}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $keepout_dbu || [$box xMin] >= $keepout_dbu} {
-      continue
-    }
-    set site [$row getSite]
-    set site_dbu [$site getWidth]
-    set skip [expr {($keepout_dbu - [$box xMin] + $site_dbu - 1) / $site_dbu}]
-    set sites [expr {[$row getSiteCount] - $skip}]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    set x [expr {[$box xMin] + $skip * $site_dbu}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_dbu
-  }
-
-  # Rows beside and under the macros are cut with a 2 um halo, and each row gets
-  # taps at most 14 um from any cell.
-  tapcell -distance 14 -tapcell_master $tap_master -halo_width_x 2 -halo_width_y 2
-
-  set tap_area 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_master} {
-      set master [$inst getMaster]
-      set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  set core_area [expr {$core_w * $core_h}]
-  set tap_share [expr {$tap_area / $core_area}]
-  set reached [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-  puts [format "attempt %d: core %.2f x %.2f um, taps %.0f um2, utilization %.2f%%" \
-    $attempt $core_w $core_h $tap_area [expr {100.0 * $reached}]]
-  if {abs($reached - $utilization) < 0.0015} {
-    break
-  }
-  tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_
-  foreach inst [concat [dict values $history_srams] [dict values [dict get $sweep_srams 0]] [dict values [dict get $sweep_srams 1]] \
-                  [dict values [dict get $sweep_srams 2]] [dict values [dict get $sweep_srams 3]]] {
-    $inst setPlacementStatus UNPLACED
+# Sweep SRAMs: four rows of ping (west) and pong (east), channels A1, A2, B1
+# and B2 from the south. Odd rows are mirrored so that port 0 faces a write
+# channel and port 1 a read channel.
+set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
+set stack_h [expr {4 * $sram_height + 3 * $sram_gap}]
+set stack_y [expr {$core_mid_y - $stack_h / 2.0}]
+foreach channel {0 1 2 3} orient {R0 MX R0 MX} {
+  set y [snap_sram_y [expr {$stack_y + $channel * ($sram_height + $sram_gap)}]]
+  foreach set {0 1} {
+    set x [expr {$stack_x + $set * ($sram_width + $sram_gap)}]
+    set x [expr {round($x / $site_width) * $site_width}]
+    place_macro -macro_name [[dict get $sweep_srams $channel $set] getName] -location [list $x $y] -orientation $orient -exact
   }
 }
-if {abs($reached - $utilization) >= 0.0015} {
-  error "utilization [format %.2f%% [expr {100.0 * $reached}]] did not settle at [expr {100.0 * $utilization}]%"
+
+# History SRAMs: flush with the east edge around its middle, lower one mirrored,
+# so that port 0 of both faces the channel between them.
+set x [expr {floor(($core_ux - $sram_width) * 200.0) / 200.0}]
+set lower_y [snap_sram_y [expr {$core_mid_y - $sram_gap / 2.0 - $sram_height}]]
+set upper_y [snap_sram_y [expr {$core_mid_y + $sram_gap / 2.0}]]
+place_macro -macro_name [[dict get $history_srams a] getName] -location [list $x $lower_y] -orientation MX -exact
+place_macro -macro_name [[dict get $history_srams b] getName] -location [list $x $upper_y] -orientation R0 -exact
+
+# Keep-out for the process and temperature monitor: no rows, cells or met1 to
+# met3 shapes in the south-west corner. met4 and met5 straps may cross it.
+set keepout_dbu [expr {round($keepout * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_dbu || [$box xMin] >= $keepout_dbu} {
+    continue
+  }
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set skip [expr {($keepout_dbu - [$box xMin] + $site_dbu - 1) / $site_dbu}]
+  set sites [expr {[$row getSiteCount] - $skip}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x [expr {[$box xMin] + $skip * $site_dbu}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_dbu
 }
+
+# Rows beside and under the macros are cut with a 2 um halo, and each row gets
+# taps at most 14 um from any cell.
+tapcell -distance 14 -tapcell_master $tap_master -halo_width_x 2 -halo_width_y 2
+
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, taps %.0f um2, utilization %.2f%%" \
+  $core_w $core_h $die_w $die_h $tap_area [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_w * $core_h)}]]
 
 set blockage [odb::dbBlockage_create $block 0 0 $keepout_dbu $keepout_dbu]
 foreach layer {met1 met2 met3} {

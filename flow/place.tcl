@@ -315,26 +315,7 @@ report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -endpoin
 report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $out_dir/timing.txt
 report_checks -path_delay min -scenes $fast_corner -format end >> $out_dir/timing.txt
 
-# SRAM address and mask pins against the 0.10 ns that the flow asks of them.
-set handle [open $out_dir/sram_pins.txt w]
-set over 0
-foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
-  set worst 0.0
-  set worst_pin ""
-  foreach pin [get_pins -of_objects $sram -filter "lib_pin_name =~ addr* || lib_pin_name =~ wmask0*"] {
-    set slew [get_property $pin slew_max]
-    if {$slew > 0.10} {
-      incr over
-    }
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_property $pin lib_pin_name]
-    }
-  }
-  puts $handle [format "%-40s worst %.3f ns at %s" [get_full_name $sram] $worst $worst_pin]
-}
-puts $handle "$over pins over 0.10 ns"
-close $handle
+report_sram_pins $out_dir/sram_pins.txt
 
 # LAYOUT PICTURE
 # The viewer leaves out cells narrower than about a pixel, so the picture is

@@ -165,3 +165,4 @@ write_db $out_dir/$design.odb
 # RESULT
 read_routed_parasitics $out_dir/$design.odb final
 report_routed $out_dir/route_after.txt
+report_sram_pins $out_dir/sram_pins.txt

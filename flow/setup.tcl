@@ -107,3 +107,29 @@ proc scan_twin {master_name} {
   }
   return $twin
 }
+
+# SRAM address and mask pins against the 0.10 ns of the flow's SRAM view. The
+# SDC cannot hold pins to a transition limit (STA-0100 on set_max_transition),
+# so the flow measures them at placement and on the final routes.
+proc report_sram_pins {path} {
+  set handle [open $path w]
+  set over 0
+  foreach sram [get_cells -hierarchical -filter "ref_name == $::sram_master"] {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -of_objects $sram -filter "lib_pin_name =~ addr* || lib_pin_name =~ wmask0*"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > 0.10} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_property $pin lib_pin_name]
+      }
+    }
+    puts $handle [format "%-40s worst %.3f ns at %s" [get_full_name $sram] $worst $worst_pin]
+  }
+  puts $handle "$over pins over 0.10 ns"
+  close $handle
+}
+

@@ -15,6 +15,11 @@ file mkdir [file dirname $report]
 file delete -force $report
 
 set corner ss_100C_1v60
+set rules max
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner $::env(CLOCK_CORNER)
+  set rules $::env(CLOCK_RULES)
+}
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set regions {front buf lane trk}
 
@@ -81,7 +86,7 @@ if {![info exists ::env(PDK_ROOT)]} {
 }
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set sram_lib build/flow/views/$sram_master.lib
-set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 if {![file readable $sram_lib]} {
   stop "cannot read $sram_lib (make $sram_lib makes it)"
 }

@@ -72,3 +72,10 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_bin_cycles"
 max = 46000
+
+# OUTLINE
+# The 3:2 outline at 45% utilization, fixed at RTL freeze (7.915 mm2 of die).
+[[goal]]
+figure = "die_area_um2"
+min = 7900000
+max = 7930000

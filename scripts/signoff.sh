@@ -7,7 +7,6 @@ cd "$(dirname "$0")/.."
 log=build/signoff_run.txt
 mkdir -p build
 start=$SECONDS
-failed=""
 
 step() {
     local name=$1
@@ -17,7 +16,6 @@ step() {
         echo "$name: pass ($((SECONDS - begin)) s)" | tee -a "$log"
     else
         echo "$name: FAIL ($((SECONDS - begin)) s), see build/signoff_$name.log" | tee -a "$log"
-        failed="$failed $name"
     fi
     tail -3 "build/signoff_$name.log"
 }
@@ -31,7 +29,10 @@ step() {
 step flow make final
 
 # SIGN-OFF
-step signoff signoff run signoff/maluku_fsi.toml -j 8
+# The sign-off command runs on eight cores beside the own checks, which use one
+# or two at a time.
+step signoff signoff run signoff/maluku_fsi.toml -j 8 &
+signoff_job=$!
 
 # OWN CHECKS
 step floorplan make check-floorplan
@@ -40,6 +41,7 @@ step floorplan_final env CHECK_LAYOUT=build/flow/final/maluku_fsi.odb CHECK_REPO
 step floorplan_bad_input make check-floorplan-cases
 step floorplan_final_bad_input make check-floorplan-final-cases
 step clock_report make clock-report
+step clock_report_ff make clock-report-ff
 step clock_report_bad_input make clock-report-cases
 step shift make shift-sim
 step shift_bad_input make shift-sim-cases
@@ -47,6 +49,10 @@ step four_state make four-state
 step four_state_bad_input make four-state-cases
 step idle_power make idle-power
 step idle_power_bad_input make idle-power-cases
+step trunk_report make trunk-report
+step trunk_report_bad_input make trunk-report-cases
+wait $signoff_job
 
-echo "finished after $(((SECONDS - start) / 60)) minutes; failed:${failed:- none}" | tee -a "$log"
+failed=$(grep ': FAIL' "$log" | cut -d: -f1 | tr '\n' ' ')
+echo "finished after $(((SECONDS - start) / 60)) minutes; failed: ${failed:-none}" | tee -a "$log"
 [ -z "$failed" ]

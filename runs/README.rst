@@ -138,6 +138,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 220 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.44 to 3.55 ns, 0.524 ns across
+   * - :doc:`r16_clock_structure`
+     - 923c105 with the trial changes
+     - clock stage to balancing, three region-tree trials
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - estimates: regions up to 3.63 to 3.67 ns, 0.415 to 0.445 ns across; r15 trees kept
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -89,8 +89,8 @@ a branch can end up to about 0.1 ns past that target.
 Trials
 ------
 
-Each trial is ``flow/cts.tcl`` from the r15 scan database, with the changes to
-``flow/region_trees.tcl`` below, stopped after balancing, on four threads. The
+Each trial is ``flow/cts.tcl`` of commit 923c105 from the r15 scan database, with
+the changes to ``flow/region_trees.tcl`` below (not committed), stopped after balancing, on four threads. The
 figures are the per-branch latest sinks of ``clock_branches.txt`` (placement
 estimates at ss), taken together by region.
 

@@ -25,7 +25,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -121,6 +121,11 @@ four-state:
 
 four-state-cases:
 	tests/cases/four_state_no_reset.sh
+
+# The workload run of tb/run.sh on a copy of the RTL whose front gate enable is
+# tied to 1 must fail on the front region's clock edges in the idle window.
+region-clock-cases:
+	tests/cases/front_gate_open.sh
 
 # Trunk, region and local tree figures at ss on the final layout, and two
 # broken copies of the trunk stage (an ungated flop, a region behind two gates)

@@ -37,6 +37,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the ports stand in the RTL with the outputs tied low"
 
+# GATE PROBES
+# The region clock check reads the gate cells inside the block, which the main bench
+# must not do, so it runs as a bench of its own on the RTL. It counts for coverage and
+# mutants, and not at a release.
+[[extra_bench]]
+top = "region_clock_tb"
+files = ["tb/maluku_fsi_scene.sv", "tb/maluku_fsi_tb.sv", "tb/region_clock_tb.sv"]
+plusargs = ["+test=workload"]
+
 
 # PORT BUDGETS
 # rst_fab_n is HRESETn, released synchronously by the SoC and timed as an AHB

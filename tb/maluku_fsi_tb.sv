@@ -1103,6 +1103,8 @@ module maluku_fsi_tb;
     end
   endtask
 
+  bit idle_window = 1'b0;  // read by tb/region_clock_tb.sv
+
   task automatic test_workload();
     int value;
     int last_segment;
@@ -1134,7 +1136,9 @@ module maluku_fsi_tb;
     start_stream(last_segment, 1'b1);
     wait_us(2.0);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    idle_window = 1'b1;
     wait_us(24.0);
+    idle_window = 1'b0;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     stop_stream();
     expect_word(REG_STATUS, 32'd0, "STATUS");

@@ -9,14 +9,19 @@ mkdir -p "$build/logs"
 # The clock-gate cell and SRAM models come from the last sign-off bench build.
 models=build/signoff/maluku_fsi/bench/models.sv
 [ -f "$models" ] || { echo "run 'signoff run signoff/maluku_fsi.toml --only design,bench' once first"; exit 1; }
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# TB_TOP=region_clock_tb builds the bench inside region_clock_tb, which adds the gate probes.
+top=${TB_TOP:-maluku_fsi_tb}
+bench="tb/maluku_fsi_scene.sv tb/maluku_fsi_tb.sv"
+[ "$top" = maluku_fsi_tb ] || bench="$bench tb/$top.sv"
+# TB_RTL names a folder that stands in for rtl/, such as a changed copy in build/.
+rtl=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1)
+      for f in json.load(open("design.json"))["files"]))' "${TB_RTL:-rtl}")
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 \
-    --top-module maluku_fsi_tb --Mdir "$build/obj" -o bench \
-    "$models" $rtl \
-    tb/maluku_fsi_scene.sv tb/maluku_fsi_tb.sv > "$build/build.log" 2>&1 \
+    --top-module "$top" --Mdir "$build/obj" -o bench \
+    "$models" $rtl $bench > "$build/build.log" 2>&1 \
     || { grep -m5 '%Error' "$build/build.log"; exit 1; }
-make -s -C "$build/obj" -f Vmaluku_fsi_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 \
+make -s -C "$build/obj" -f "V$top.mk" -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 \
     || { grep -m5 -i 'error' "$build/build.log"; exit 1; }
 
 # RUNS

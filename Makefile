@@ -122,7 +122,7 @@ four-state:
 four-state-cases:
 	tests/cases/four_state_no_reset.sh
 
-# The workload run of tb/run.sh on a copy of the RTL whose front gate enable is
+# The region clock testbench on a copy of the RTL whose front gate enable is
 # tied to 1 must fail on the front region's clock edges in the idle window.
 region-clock-cases:
 	tests/cases/front_gate_open.sh

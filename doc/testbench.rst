@@ -139,7 +139,7 @@ Changes the ports do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Some changes to the RTL move nothing at the ports that the interface defines, so
-no run can catch them:
+no run of the main testbench can catch them:
 
 - A region enable held at 1 (front or lane) also clocks the region while it is
   idle, when its registers hold anyway. The region then answers a wake-up one
@@ -149,7 +149,7 @@ no run can catch them:
   results, counters and LANE_CYCLES keep their values. The interface pins no port
   event to those cycles. A trigger within 4 clk_core cycles of a change of RUN is
   order free, and the cases keep triggers away from set releases. The change costs
-  idle power only.
+  idle power, and the region clock testbench catches it (see Region clocks below).
 - The AHB slave's stored direction only matters while a taken transfer waits to
   be launched, which happens when a write is taken just after ``rst_fab_n`` while
   the core side still ends an access from before the reset. With a pulse of at
@@ -285,7 +285,7 @@ so do the results of the pair that follows.
 Other simulations
 -----------------
 
-Two short testbenches of their own check what the main testbench does not.
+Three testbenches of their own check what the main testbench does not.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,76 @@ Two short testbenches of their own check what the main testbench does not.
        sequence on each ``scan_in`` comes back on its ``scan_out`` delayed by
        exactly the chain's length from ``build/flow/scan/scan_chains.txt``. A
        netlist with one scan input tied low must fail on that chain alone.
+   * - ``tb/region_clock_tb.sv``
+     - sign-off's coverage and mutants checks, and ``TB_TOP=region_clock_tb
+       tb/run.sh workload`` (Verilator, RTL)
+     - The main testbench's workload run, in which no region gate gives a clock
+       edge in the idle window. A copy of the RTL with the front gate's enable tied
+       to 1 must fail (``make region-clock-cases``).
 
 A missing ``rst_fab_n`` alone is not caught by the four-state run, because the
 synchronized ``rst_core_n`` also clears the AHB slave's control flops and
 ``res_valid``.
+
+Region clocks
+~~~~~~~~~~~~~
+
+Each clk_core region is enabled only on the conditions in the region table of
+:doc:`plan` (Clocks and modes, clk_core regions), and none of them holds in the
+workload's idle window. RUN is clear, every pair has left the lanes, the host makes
+no access and no reset is applied. The allowance is therefore zero edges in every
+region.
+
+After RUN clears, the front may stay enabled while the clk_adc gate closes and a
+busy resampler finishes. RUN reaches the clk_adc gate through a two-flop
+synchronizer, and the gate's state comes back through another one in clk_core and
+then the enable register, which takes well under 0.2 us. The window opens about
+3 us after the write that clears RUN, so this tail always ends before it. The
+trigger at the start of the idle stream comes 2 us before the window.
+
+``tb/region_clock_tb.sv`` wraps ``maluku_fsi_tb`` and binds a probe to every
+``sky130_fd_sc_hd__sdlclkp_4`` cell. A probe takes its region from the cell's
+instance name (``u_cg_front``, ``u_cg_buf``, ``u_cg_lane`` or ``u_cg_trk``,
+``u_cg_adc`` is left out) and counts the rising edges of ``GCLK``, inside and
+outside the window that the main testbench marks with ``idle_window``. The run
+fails when:
+
+- a region gets an edge in the window,
+- a region got no edge before the window, which means its probe found no cell,
+- the run ends without an idle window.
+
+The probes reach inside the block, which sign-off allows no main testbench to do,
+so this testbench stands in ``signoff/maluku_fsi.toml`` as an extra bench that runs
+``+test=workload`` only. Sign-off runs it in the coverage and mutants checks, on the
+RTL and on the flattened copy of the mutant runs, where the gate cells keep their
+instance names. It has no part in the gate-level runs, and its catches do not count
+at a release. On the final netlist the gates show only in the idle power figure
+(``make idle-power``).
+
+Edges counted in the 24 us window, from ``TB_TOP=region_clock_tb tb/run.sh
+workload`` and ``make region-clock-cases`` at commit 9678613:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - front
+     - buf
+     - lane
+     - trk
+     - verdict
+   * - as designed
+     - 0
+     - 0
+     - 0
+     - 0
+     - BENCH PASS
+   * - front enable tied to 1
+     - 1,800
+     - 0
+     - 0
+     - 0
+     - BENCH FAIL
+
+The 1,800 edges are every clk_core cycle of the window. In the run as designed, the
+four gates gave 200,193, 186,038, 180,697 and 24,601 edges before the window.

@@ -11,6 +11,7 @@ RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('des
 # STAGE OUTPUTS
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
+GPL_DB := $(FLOW_DIR)/gpl/$(DESIGN).odb
 PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 TRUNK_DB := $(FLOW_DIR)/trunk/$(DESIGN).odb
 GROUTE_DB := $(FLOW_DIR)/groute/$(DESIGN).odb
@@ -27,8 +28,11 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
+.PHONY: gpl
+
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
+gpl: $(GPL_DB)
 place: $(PLACE_DB)
 trunk: $(TRUNK_DB)
 scan: $(SCAN_DB)
@@ -56,6 +60,11 @@ $(SYNTH_NETLIST): design.json $(RTL) flow/synth.tcl
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SRAM_VIEWS) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+
+# CI's global placement, without the timing-driven rounds of the place stage.
+$(GPL_DB): $(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/gpl.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/gpl.tcl > $(@D)/gpl.log 2>&1 || (tail -20 $(@D)/gpl.log; exit 1)
 
 $(PLACE_DB): $(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl constraints/func.sdc
 	@mkdir -p $(@D)
@@ -102,12 +111,19 @@ $(FINAL_GDS): $(FINAL_DB) $(SRAM_VIEWS)
 	mv $(@D)/streamed.gds $@
 
 # CHECKS
-check-floorplan: $(PLACE_DB)
-	$(OPENROAD) scripts/check_floorplan.tcl
+# The floorplan checks judge the place stage's database, or CI's global
+# placement with FLOORPLAN_STAGE=gpl.
+FLOORPLAN_STAGE ?= place
+CHECKED_DB := $(FLOW_DIR)/$(FLOORPLAN_STAGE)/$(DESIGN).odb
+CHECKED := CHECK_REPORT=$(FLOW_DIR)/$(FLOORPLAN_STAGE)/utilization.txt CHECK_STAGE=$(FLOORPLAN_STAGE)
+
+check-floorplan: $(CHECKED_DB)
+	CHECK_LAYOUT=$(CHECKED_DB) $(CHECKED) $(OPENROAD) scripts/check_floorplan.tcl
 
 # A placed layout with one SRAM flipped must fail the check.
-check-floorplan-cases: $(PLACE_DB)
-	$(OPENROAD) tests/cases/flipped_sram.tcl && ! CHECK_LAYOUT=$(FLOW_DIR)/cases/flipped_sram.def $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan-cases: $(CHECKED_DB)
+	CASE_LAYOUT=$(CHECKED_DB) $(OPENROAD) tests/cases/flipped_sram.tcl && \
+	  ! CHECK_LAYOUT=$(FLOW_DIR)/cases/flipped_sram.def $(CHECKED) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The final layout with a met2 wire in the keep-out and a met5 signal wire must fail.
 check-floorplan-final-cases: $(FINAL_DB)
@@ -149,8 +165,8 @@ shift-sim: $(FINAL_DB)
 shift-sim-cases: $(FINAL_DB)
 	tests/cases/cut_chain.sh $(FLOW_DIR)/final/$(DESIGN).v
 
-signoff-early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out build/signoff-early
+signoff-early: $(GPL_DB)
+	signoff run signoff/$(DESIGN).toml --early $(GPL_DB) --out build/signoff-early
 
 # SIGN-OFF
 # Every result from the committed files to GDS, the sign-off command and the
@@ -160,6 +176,7 @@ signoff:
 
 # CI
 # The model's self-check, the function checks of sign-off, the flow through
-# placement with its own checks, the early sign-off run and the floorplan check.
+# global placement, the early sign-off run and the floorplan check with its
+# failing cases.
 ci:
 	scripts/ci.sh

@@ -204,6 +204,13 @@ if {$farthest > 50.0} {
 
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_master -left 1 -right 1
+
+# flow/gpl.tcl stops here with a placement that has no timing-driven rounds,
+# because their repair takes most of this stage's half hour.
+if {[info exists place_stop]} {
+  global_placement -density 0.60 -pad_left 0 -pad_right 0
+  return
+}
 global_placement -timing_driven -density 0.60 -pad_left 0 -pad_right 0
 
 # TIE CELLS

@@ -1,6 +1,7 @@
 # Run with openroad -exit -no_init from the project root. CHECK_LAYOUT names a
 # placed .odb or .def (default: the place stage's database), CHECK_REPORT its
-# utilization report and CHECK_STAGE its stage (default: place).
+# utilization report and CHECK_STAGE its stage (gpl, place or final; default:
+# place).
 
 set layout build/flow/place/maluku_fsi.odb
 if {[info exists ::env(CHECK_LAYOUT)]} {
@@ -10,6 +11,11 @@ set report build/flow/place/utilization.txt
 if {[info exists ::env(CHECK_REPORT)]} {
   set report $::env(CHECK_REPORT)
 }
+set stage place
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+set placed_stage [expr {$stage in {gpl place}}]
 
 set failures 0
 proc verdict {name passed detail} {
@@ -29,6 +35,9 @@ proc stop {message} {
 }
 
 # INPUTS
+if {$stage ni {gpl place final}} {
+  stop "unknown stage '$stage'"
+}
 foreach path [list $layout $report flow/setup.tcl] {
   if {![file exists $path]} {
     stop "missing $path"
@@ -83,10 +92,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
-# The target holds for the placed database. On a later stage (CHECK_STAGE) the
-# figure is printed only, since clock trees, repair and diodes add to it.
-if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "place"} {
-  puts [format "INFO utilization: %.2f%% on the %s database (the 45%% target is judged at placement)" $utilization $::env(CHECK_STAGE)]
+# The target holds for the placed database, before or after timing repair. On a
+# later stage the figure is printed only, since clock trees, repair and diodes
+# add to it.
+if {!$placed_stage} {
+  puts [format "INFO utilization: %.2f%% on the %s database (the 45%% target is judged at placement)" $utilization $stage]
 } else {
   verdict utilization [expr {abs($utilization - 45.0) <= 1.0}] [format "%.2f%% (45 +/- 1)" $utilization]
 }

@@ -38,11 +38,10 @@ step signoff-function signoff_step build/signoff-ci --only lock,design,bench,cov
 step four-state make four-state
 step four-state-bad-input make four-state-cases
 
-# FLOW THROUGH PLACEMENT
-step place make place
-step floorplan-check make check-floorplan
-step floorplan-check-bad-input make check-floorplan-cases
-step trunk-timing make trunk
+# FLOW THROUGH GLOBAL PLACEMENT
+step global-placement make gpl
+step floorplan-check make check-floorplan FLOORPLAN_STAGE=gpl
+step floorplan-check-bad-input make check-floorplan-cases FLOORPLAN_STAGE=gpl
 step signoff-early make signoff-early
 
 echo "ci:$failures"

@@ -28,7 +28,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases shift-sim shift-sim-cases clock-report clock-report-cases idle-power idle-power-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
-.PHONY: gpl
+.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -125,10 +125,21 @@ check-floorplan-cases: $(CHECKED_DB)
 	CASE_LAYOUT=$(CHECKED_DB) $(OPENROAD) tests/cases/flipped_sram.tcl && \
 	  ! CHECK_LAYOUT=$(FLOW_DIR)/cases/flipped_sram.def $(CHECKED) $(OPENROAD) scripts/check_floorplan.tcl
 
+# Copies of the scan stage's script with the lane and trk chain counts swapped,
+# with the trk gate's flops in the lane group, and with no group for clk_fab
+# must each fail on their own item.
+check-floorplan-chain-cases: $(CHECKED_DB)
+	CHECK_LAYOUT=$(CHECKED_DB) $(CHECKED) tests/cases/bad_chain_settings.sh
+
 # The final layout with a met2 wire in the keep-out and a met5 signal wire must fail.
 check-floorplan-final-cases: $(FINAL_DB)
 	$(OPENROAD) tests/cases/stray_wires.tcl && ! CHECK_LAYOUT=$(FLOW_DIR)/cases/stray_wires.odb \
 	  CHECK_REPORT=$(FLOW_DIR)/final/utilization.txt CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+# The final layout with chain 5 cut halfway, and with chain 9 (trk) run on into
+# chain 10 (adc), must fail the chain checks.
+check-floorplan-final-chain-cases: $(FINAL_DB)
+	tests/cases/broken_chains.sh
 
 # A four-state run of the RTL from X: no control output may be unknown after
 # reset, and the same run without rst_core_n must fail.

@@ -16,6 +16,11 @@ if {[info exists ::env(CHECK_STAGE)]} {
   set stage $::env(CHECK_STAGE)
 }
 set placed_stage [expr {$stage in {gpl place}}]
+# Before stitching, the chain settings are read from the scan stage's script.
+set scan_script flow/scan.tcl
+if {[info exists ::env(CHECK_SCAN_SCRIPT)]} {
+  set scan_script $::env(CHECK_SCAN_SCRIPT)
+}
 
 set failures 0
 proc verdict {name passed detail} {
@@ -38,7 +43,11 @@ proc stop {message} {
 if {$stage ni {gpl place final}} {
   stop "unknown stage '$stage'"
 }
-foreach path [list $layout $report flow/setup.tcl] {
+set inputs [list $layout $report flow/setup.tcl]
+if {$placed_stage} {
+  lappend inputs $scan_script
+}
+foreach path $inputs {
   if {![file exists $path]} {
     stop "missing $path"
   }
@@ -348,6 +357,333 @@ foreach net [$block getNets] {
   }
 }
 verdict routing_layers [expr {[llength $above] == 0}] [expr {[llength $above] ? [lindex $above 0] : "signals and pins on met1 to met4"}]
+
+# SCAN CHAINS
+# The specification's chains in port order, and the clock port and region gate
+# of each group. clk_adc flops sit behind u_cg_adc or on the ungated clock.
+set planned_chains {front 2 buf 1 lane 4 trk 3 adc 1 fab 1}
+set planned_clocks {
+  front {clk_core u_clock_control.u_cg_front.u_cell}
+  buf {clk_core u_clock_control.u_cg_buf.u_cell}
+  lane {clk_core u_clock_control.u_cg_lane.u_cell}
+  trk {clk_core u_clock_control.u_cg_trk.u_cell}
+  adc {clk_adc *}
+  fab {clk_fab {}}
+}
+set chain_count [tcl::mathop::+ {*}[dict values $planned_chains]]
+
+# Input and output pin of a cell with one signal input and one output (buffers,
+# inverters, delay cells), by master.
+set passing {}
+proc passing_pins {inst} {
+  global passing
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $passing $name]} {
+    set inputs {}
+    set outputs {}
+    if {![$master isSequential] && ![$master isBlock]} {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        switch [$mterm getIoType] {
+          INPUT {lappend inputs [$mterm getName]}
+          OUTPUT {lappend outputs [$mterm getName]}
+        }
+      }
+    }
+    dict set passing $name [expr {[llength $inputs] == 1 && [llength $outputs] == 1 ? [concat $inputs $outputs] : {}}]
+  }
+  return [dict get $passing $name]
+}
+
+# Port and nearest clock gate behind a clock net, through buffers, inverters
+# and gates. An empty port means the walk met an undriven net or another cell.
+set clock_sources {}
+proc clock_source {net} {
+  global clock_sources
+  if {$net eq "NULL"} {
+    return {{} {}}
+  }
+  set start [$net getId]
+  if {[dict exists $clock_sources $start]} {
+    return [dict get $clock_sources $start]
+  }
+  set port ""
+  set gate ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        set port [$term getName]
+      }
+    }
+    if {$port ne ""} {
+      break
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match sky130_fd_sc_hd__sdlclkp* [[$driver getMaster] getName]]} {
+      if {$gate eq ""} {
+        set gate [$driver getName]
+      }
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[llength [set pins [passing_pins $driver]]]} {
+      set net [[$driver findITerm [lindex $pins 0]] getNet]
+    } else {
+      break
+    }
+  }
+  dict set clock_sources $start [list $port $gate]
+  return [list $port $gate]
+}
+
+# Group whose planned clock a source matches, or an empty string.
+proc clock_group {source} {
+  lassign $source port gate
+  dict for {group planned} $::planned_clocks {
+    if {$port eq [lindex $planned 0] && [string match [lindex $planned 1] $gate]} {
+      return $group
+    }
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
+}
+
+# The flops of the ungated clk_core trunk stay off the chains.
+proc off_chain {inst source} {
+  return [expr {[string match u_clock_control.* [$inst getName]] && $source eq {clk_core {}}}]
+}
+
+# Lengths of a group's chains, cut into equal parts as the scan stage cuts them.
+proc chain_lengths {total count} {
+  set lengths {}
+  for {set part 0} {$part < $count} {incr part} {
+    lappend lengths [expr {(($part + 1) * $total) / $count - ($part * $total) / $count}]
+  }
+  return $lengths
+}
+
+proc describe {source} {
+  lassign $source port gate
+  return [expr {$port eq "" ? "no clock port" : $gate eq "" ? $port : "$port through $gate"}]
+}
+
+if {$placed_stage} {
+  # CHAIN SETTINGS
+  set handle [open $scan_script]
+  set text [read $handle]
+  close $handle
+  foreach name {group_of_net chain_plan} {
+    if {![regexp "\nset $name \{(\[^\}\]*)\}" $text -> body] || [catch {dict size $body}]} {
+      stop "$scan_script has no readable 'set $name {...}'"
+    }
+    set $name [dict create {*}$body]
+  }
+  verdict chain_plan [expr {$chain_plan eq [dict create {*}$planned_chains]}] \
+    "scan stage plans '$chain_plan', specification '$planned_chains'"
+
+  set wrong {}
+  dict for {net_name group} $group_of_net {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      lappend wrong "clock net $net_name of group $group is not in the design"
+    } elseif {[clock_group [clock_source $net]] ne $group} {
+      lappend wrong "clock net $net_name of group $group comes from [describe [clock_source $net]]"
+    }
+  }
+  dict for {group count} $chain_plan {
+    if {[lsearch -exact [dict values $group_of_net] $group] < 0} {
+      lappend wrong "group $group has no clock net"
+    }
+  }
+  verdict chain_clocks [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[llength $wrong] faults, first [lindex $wrong 0]" : "each group's clock nets come from its planned clock and region"}]
+
+  # Every flop must be a scan flop on a group's clock net or an off-chain trunk
+  # flop, the rule that the scan stage stops on.
+  set wrong {}
+  set group_size {}
+  set off 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$inst findITerm CLK] eq "NULL" || [string match *sdlclkp* [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {![is_scan_flop $inst]} {
+      lappend wrong "[$inst getName] is not a scan flop"
+    } elseif {[dict exists $group_of_net $net_name]} {
+      dict incr group_size [dict get $group_of_net $net_name]
+    } elseif {$net ne "NULL" && [off_chain $inst [clock_source $net]]} {
+      incr off
+    } else {
+      lappend wrong "[$inst getName] on '$net_name' belongs to no group"
+    }
+  }
+  verdict chain_flops [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[llength $wrong] flops, first [lindex $wrong 0]" : "[tcl::mathop::+ {*}[dict values $group_size]] flops in groups, $off clock_control flops off the chains"}]
+
+  set lengths {}
+  dict for {group count} $chain_plan {
+    set size [expr {[dict exists $group_size $group] ? [dict get $group_size $group] : 0}]
+    lappend lengths {*}[chain_lengths $size $count]
+  }
+  # A chain needs a second flop to move a synchronizer's first stage off its end.
+  verdict chain_lengths [expr {[llength $lengths] == $chain_count && [tcl::mathfunc::min {*}$lengths] >= 2}] \
+    "chains 0 to [expr {[llength $lengths] - 1}] of $lengths flops"
+} elseif {$stage eq "final"} {
+  # STITCHED CHAINS
+  # Scan inputs and scan_out ports that a net reaches through buffers and
+  # inverters, as {flop INST} or {port NAME}.
+  proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
+          lappend found [list port [$term getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" && [is_scan_flop $inst]} {
+          lappend found [list flop $inst]
+        } elseif {[llength [set pins [passing_pins $inst]]] && $pin eq [lindex $pins 0]} {
+          set next [[$inst findITerm [lindex $pins 1]] getNet]
+          if {$next ne "NULL"} {
+            lappend pending $next
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  # Each chain from scan_in[N] along Q to SCD until it reaches a port.
+  set chain_of {}
+  set traced {}
+  set port_faults {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set flops {}
+    set end ""
+    set in_term [$block findBTerm "scan_in\[$index\]"]
+    if {$in_term eq "NULL" || [$in_term getNet] eq "NULL"} {
+      set loads {}
+    } else {
+      set loads [scan_loads [$in_term getNet]]
+    }
+    while {1} {
+      if {[llength $loads] != 1} {
+        set end "[llength $loads] scan loads after [llength $flops] flops"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {[dict exists $chain_of [$object getId]]} {
+        set end "[$object getName], already on chain [dict get $chain_of [$object getId]]"
+        break
+      }
+      dict set chain_of [$object getId] $index
+      lappend flops $object
+      set net [[$object findITerm Q] getNet]
+      set loads [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
+    }
+    if {$end ne "scan_out\[$index\]"} {
+      lappend port_faults "chain $index from scan_in\[$index\] ends at $end"
+    }
+    lappend traced $flops
+  }
+  verdict scan_ports [expr {[llength $port_faults] == 0}] \
+    [expr {[llength $port_faults] ? "[llength $port_faults] chains, first [lindex $port_faults 0]" : "$chain_count chains from scan_in to scan_out of the same index"}]
+
+  # Planned lengths come from the database's own flops, grouped by clock.
+  set group_size {}
+  set wrong {}
+  set off 0
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set source [clock_source $net]
+    set group [clock_group $source]
+    if {$group ne ""} {
+      dict incr group_size $group
+    } elseif {[off_chain $inst $source]} {
+      incr off
+      if {[dict exists $chain_of [$inst getId]]} {
+        lappend wrong "clock_control flop [$inst getName] is on chain [dict get $chain_of [$inst getId]]"
+      }
+    } else {
+      lappend wrong "[$inst getName] is clocked from [describe $source]"
+    }
+  }
+  set planned_lengths {}
+  set planned_groups {}
+  dict for {group count} $planned_chains {
+    set size [expr {[dict exists $group_size $group] ? [dict get $group_size $group] : 0}]
+    lappend planned_lengths {*}[chain_lengths $size $count]
+    lappend planned_groups {*}[lrepeat $count $group]
+  }
+  set chained [tcl::mathop::+ 0 {*}[lmap flops $traced {llength $flops}]]
+  set in_groups [tcl::mathop::+ 0 {*}[dict values $group_size]]
+  if {$chained != $in_groups} {
+    lappend wrong "$chained flops on the chains, $in_groups in the clock groups"
+  }
+  verdict chain_flops [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[llength $wrong] faults, first [lindex $wrong 0]" : "$chained flops on the chains, $off clock_control flops off them"}]
+
+  set wrong {}
+  set lengths [lmap flops $traced {llength $flops}]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set length [lindex $lengths $index]
+    set planned [lindex $planned_lengths $index]
+    if {$length != $planned} {
+      lappend wrong "chain $index has $length flops, planned $planned"
+    }
+  }
+  verdict chain_lengths [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[llength $wrong] chains, first [lindex $wrong 0]" : "chains 0 to [expr {$chain_count - 1}] of $lengths flops"}]
+
+  set wrong {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set group [lindex $planned_groups $index]
+    foreach inst [lindex $traced $index] {
+      set source [clock_source [[$inst findITerm CLK] getNet]]
+      if {[clock_group $source] ne $group} {
+        lappend wrong "chain $index ($group) holds [$inst getName] from [describe $source]"
+        break
+      }
+    }
+  }
+  verdict chain_clocks [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[llength $wrong] chains, first [lindex $wrong 0]" : "each chain's flops share its planned clock and region"}]
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures checks"

@@ -42,6 +42,7 @@ step four-state-bad-input make four-state-cases
 step global-placement make gpl
 step floorplan-check make check-floorplan FLOORPLAN_STAGE=gpl
 step floorplan-check-bad-input make check-floorplan-cases FLOORPLAN_STAGE=gpl
+step floorplan-check-bad-chains make check-floorplan-chain-cases FLOORPLAN_STAGE=gpl
 step signoff-early make signoff-early
 
 echo "ci:$failures"

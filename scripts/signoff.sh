@@ -39,6 +39,7 @@ step floorplan_final env CHECK_LAYOUT=build/flow/final/maluku_fsi.odb CHECK_REPO
     CHECK_STAGE=final openroad -exit -no_init scripts/check_floorplan.tcl
 step floorplan_bad_input make check-floorplan-cases
 step floorplan_final_bad_input make check-floorplan-final-cases
+step floorplan_final_chains_bad_input make check-floorplan-final-chain-cases
 step clock_report make clock-report
 step clock_report_bad_input make clock-report-cases
 step shift make shift-sim

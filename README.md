@@ -81,9 +81,10 @@ This runs the model's self-check, `signoff run signoff/maluku_fsi.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation with its failing
 case, the flow through placement with its own checks, the trunk timing,
 `signoff run --early` on the placed database, and the floorplan check with its
-failing case. On a clean clone with an empty HOME at commit 93bd58e it passed all
-10 steps in 51 minutes, 44 of them placement on four threads while detailed
-routing shared the machine (about 30 minutes alone).
+failing case. On a clean clone with an empty HOME at commit 9b1471e it passed all
+10 steps in 11 minutes: 4 for the sign-off function checks, 4 for synthesis,
+floorplan and global placement on eight threads, 2 for the early sign-off run
+and under a minute for the rest.
 
 ## Sign-off
 

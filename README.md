@@ -78,10 +78,12 @@ else is fetched.
     make ci
 
 This runs the model's self-check, `signoff run signoff/maluku_fsi.toml --only
-lock,design,bench,coverage,mutants`, the four-state simulation with its failing
-case, the flow through placement with its own checks, the trunk timing,
-`signoff run --early` on the placed database, and the floorplan check with its
-failing case. On a clean clone with an empty HOME at commit 9b1471e it passed all
+lock,design,bench,coverage,mutants`, the four-state simulation and the region
+clock bench's failing cases, the flow through global placement (`make gpl`, a
+global placement without the place stage's timing-driven rounds and repair),
+the floorplan check with its chain settings on that database and its failing
+cases, and `signoff run --early` on it. Placement with repair, the trunk timing
+and the later stages are left to `make signoff`. On a clean clone with an empty HOME at commit 9b1471e it passed all
 10 steps in 11 minutes: 4 for the sign-off function checks, 4 for synthesis,
 floorplan and global placement on eight threads, 2 for the early sign-off run
 and under a minute for the rest.

@@ -37,7 +37,7 @@ step signoff-function signoff_step build/signoff-ci --only lock,design,bench,cov
 
 step four-state make four-state
 step four-state-bad-input make four-state-cases
-step region-clock-bad-input make region-clock-cases
+step region-clock-bad-input env TB_MODELS=build/signoff-ci/bench/models.sv make region-clock-cases
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step global-placement make gpl

@@ -48,12 +48,14 @@ step shift make shift-sim
 step shift_bad_input make shift-sim-cases
 step four_state make four-state
 step four_state_bad_input make four-state-cases
-step region_clock_bad_input make region-clock-cases
 step idle_power make idle-power
 step idle_power_bad_input make idle-power-cases
 step trunk_report make trunk-report
 step trunk_report_bad_input make trunk-report-cases
 wait $signoff_job
+
+# The region clock case takes its cell models from the sign-off run's bench.
+step region_clock_bad_input make region-clock-cases
 
 failed=$(grep ': FAIL' "$log" | cut -d: -f1 | tr '\n' ' ')
 echo "finished after $(((SECONDS - start) / 60)) minutes; failed: ${failed:-none}" | tee -a "$log"

@@ -7,7 +7,7 @@ mkdir -p "$build/logs"
 
 # BUILD
 # The clock-gate cell and SRAM models come from the last sign-off bench build.
-models=build/signoff/maluku_fsi/bench/models.sv
+models=${TB_MODELS:-build/signoff/maluku_fsi/bench/models.sv}
 [ -f "$models" ] || { echo "run 'signoff run signoff/maluku_fsi.toml --only design,bench' once first"; exit 1; }
 # TB_TOP=region_clock_tb builds the bench inside region_clock_tb, which adds the gate probes.
 top=${TB_TOP:-maluku_fsi_tb}

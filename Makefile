@@ -28,7 +28,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
-.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases
+.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases views views-cases
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -109,6 +109,48 @@ $(FINAL_GDS): $(FINAL_DB) $(SRAM_VIEWS)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	! grep -i "warning\|error" $(@D)/gds.log
 	mv $(@D)/streamed.gds $@
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own with that corner's
+# parasitics, ss with the max rules, tt nom and ff min. The model adds a clock
+# port's driving cell to every arc, so it is made from a copy of the
+# functional SDC without set_driving_cell.
+VIEWS_OUT := $(FLOW_DIR)/views_out
+VIEWS_WORK := $(FLOW_DIR)/views_work
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RULES_ss_100C_1v60 := max
+RULES_tt_025C_1v80 := nom
+RULES_ff_n40C_1v95 := min
+VIEW_SPEF := $(foreach rules,max nom min,$(VIEWS_OUT)/$(DESIGN)_$(rules).spef)
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(DESIGN)_$(corner).lib)
+VIEW_SDC := $(VIEWS_OUT)/$(DESIGN)_func.sdc $(VIEWS_OUT)/$(DESIGN)_shift.sdc
+
+views: $(VIEWS_OUT)/$(DESIGN).gds $(VIEWS_OUT)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN)_pg.v \
+  $(VIEW_SPEF) $(VIEW_SDC)
+
+$(VIEWS_OUT)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN)_pg.v &: $(FINAL_DB) flow/views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 || (tail -20 $(VIEWS_WORK)/views.log; exit 1)
+
+$(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL_DB) $(SRAM_VIEWS) flow/setup.tcl flow/extract.tcl
+	@mkdir -p $(VIEWS_WORK)
+	EXTRACT_DB=$(FINAL_DB) EXTRACT_RULES=$* EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl \
+	  > $(VIEWS_WORK)/extract_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/extract_$*.log; exit 1)
+
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+$(VIEWS_OUT)/$(DESIGN)_%.lib: $(FINAL_DB) $(SRAM_VIEWS) $(VIEW_SPEF) $(VIEWS_WORK)/func_model.sdc flow/views_lib.tcl
+	VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_OUT)/$(DESIGN)_$(RULES_$*).spef VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc \
+	  VIEWS_OUT=$@ $(OPENROAD) flow/views_lib.tcl > $(VIEWS_WORK)/lib_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/lib_$*.log; exit 1)
+
+$(VIEWS_OUT)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL_DB) $(SRAM_VIEWS) $(VIEW_SPEF) flow/setup.tcl flow/views_sdc.tcl
+	VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
 
 # CHECKS
 # The floorplan checks judge the place stage's database, or CI's global
@@ -196,6 +238,16 @@ shift-sim-cases: $(FINAL_DB)
 
 signoff-early: $(GPL_DB)
 	signoff run signoff/$(DESIGN).toml --early $(GPL_DB) --out build/signoff-early
+
+# A database whose VGND pin is a signal pin must stop the abstract, and the
+# functional SDC with its driving cells must stop the timing model.
+views-cases: $(FINAL_DB) $(SRAM_VIEWS)
+	$(OPENROAD) tests/cases/signal_supply.tcl
+	! VIEWS_DB=$(FLOW_DIR)/cases/signal_supply.odb VIEWS_OUT=$(FLOW_DIR)/cases/views $(OPENROAD) flow/views.tcl \
+	  > $(FLOW_DIR)/cases/signal_supply.log 2>&1 && grep "VGND is not a ground pin" $(FLOW_DIR)/cases/signal_supply.log
+	! VIEWS_CORNER=ss_100C_1v60 VIEWS_SPEF=$(VIEWS_OUT)/$(DESIGN)_max.spef VIEWS_SDC=constraints/func.sdc \
+	  VIEWS_OUT=$(FLOW_DIR)/cases/views/driving_cell.lib $(OPENROAD) flow/views_lib.tcl \
+	  > $(FLOW_DIR)/cases/driving_cell.log 2>&1 && grep "sets a driving cell" $(FLOW_DIR)/cases/driving_cell.log
 
 # SIGN-OFF
 # Every result from the committed files to GDS, the sign-off command and the

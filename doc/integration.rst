@@ -189,3 +189,58 @@ SRAM's Liberty view carries no power. On the final netlist with parasitics
 extracted at ss, ``make idle-power`` gives 53.2 mW of standard-cell power in the
 workload's full-load window and 1.36 mW in its idle window (``RUN`` clear with
 the ADC streaming), a ratio of 2.55% (r15). Both SRAM figures are estimates.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database into
+``build/flow/views_out/``. The abstract and the three timing models are also
+committed under ``views/``, and sign-off compares them with the files just
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``maluku_fsi.gds``
+     - layout, a copy of the final stage's stream
+   * - ``maluku_fsi.lef``
+     - abstract, written by OpenROAD's ``write_abstract_lef``
+   * - ``maluku_fsi_ss_100C_1v60.lib``, ``maluku_fsi_tt_025C_1v80.lib``,
+       ``maluku_fsi_ff_n40C_1v95.lib``
+     - timing model of the functional mode, written by OpenSTA's
+       ``write_timing_model``
+   * - ``maluku_fsi.v``, ``maluku_fsi_pg.v``
+     - final netlist without and with supply pins, fill cells included
+   * - ``maluku_fsi_max.spef``, ``maluku_fsi_nom.spef``, ``maluku_fsi_min.spef``
+     - parasitics extracted by OpenRCX with the kit's max, nom and min rules
+   * - ``maluku_fsi_func.sdc``, ``maluku_fsi_shift.sdc``
+     - the constraints of each mode, written back after reading the mode's SDC
+       on the final layout with all three corners
+
+On the r15 final layout the abstract has the block's 273 ports. VPWR and VGND
+are its only supply pins and are drawn as the layout's 83 and 84 met5 straps.
+The obstructions are the layout's shapes widened by ten track pitches and
+merged, so met5 is one obstruction over the straps. The floorplan's met1 to met3
+routing obstructions over the monitor corner are left out, because no metal is
+drawn there, and so are the cells' pwell rectangles, because the kit has no
+pwell mask.
+
+Each model is written in an OpenROAD session of its own that loads only its
+corner's Liberty and SPEF (ss with max RC, tt with nominal and ff with min).
+With several corners loaded, the fast model would carry the slow
+clock-to-output and hide hold at the top. The models
+are made from a copy of ``constraints/func.sdc`` without ``set_driving_cell``,
+because the writer adds a clock port's driving cell to every arc. Note the
+following when the models are used:
+
+- Setup and hold figures at the inputs are for an ideal transition at the pin.
+- The SDC's derates and clock uncertainty are not in the arcs, so the top
+  applies its own.
+- The SRAM has a typical view only, which is read at every corner, so at ss and
+  ff the figures on paths through the SRAMs are estimates.
+
+The written SDCs count the AHB, result and scan port budgets from a register
+clock pin inside the block (``-reference_pin``), the one nearest the mean clock
+arrival at all three corners.

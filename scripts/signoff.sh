@@ -28,6 +28,9 @@ step() {
 # LAYOUT
 step flow make final
 
+# VIEWS
+step views make views
+
 # SIGN-OFF
 # The sign-off command runs on eight cores beside the own checks, which use one
 # or two at a time.
@@ -53,6 +56,7 @@ step idle_power make idle-power
 step idle_power_bad_input make idle-power-cases
 step trunk_report make trunk-report
 step trunk_report_bad_input make trunk-report-cases
+step views_bad_input make views-cases
 wait $signoff_job
 
 failed=$(grep ': FAIL' "$log" | cut -d: -f1 | tr '\n' ' ')

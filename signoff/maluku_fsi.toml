@@ -31,6 +31,24 @@ model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = ["*u_sram/addr0", "*u_sram/wmask0", "*u_sram/addr1"]
 reason = "the SRAM view's 0.04 ns transition limit is met by no routed cell at ss (a buf_16 beside the pin gives 0.049 ns), so these pins are held to the SDC's own limit"
 
+# The committed abstract and timing models are the ones that make views writes
+# from the final layout.
+[[rebuilt]]
+committed = "views/maluku_fsi.lef"
+built = "build/flow/views_out/maluku_fsi.lef"
+
+[[rebuilt]]
+committed = "views/maluku_fsi_ss_100C_1v60.lib"
+built = "build/flow/views_out/maluku_fsi_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/maluku_fsi_tt_025C_1v80.lib"
+built = "build/flow/views_out/maluku_fsi_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/maluku_fsi_ff_n40C_1v95.lib"
+built = "build/flow/views_out/maluku_fsi_ff_n40C_1v95.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -92,7 +92,8 @@ and under a minute for the rest.
 
     make signoff
 
-rebuilds every result from the committed files to GDS (`make final`), then runs
+rebuilds every result from the committed files to GDS (`make final`) and the
+hand-off views (`make views`), then runs
 `signoff run signoff/maluku_fsi.toml` and the project's own checks on the final
 layout: the floorplan check on the placed and the final layout, the clock report
 (`scripts/clock_report.tcl`), the shift simulation through all 12 chains, the
@@ -126,6 +127,7 @@ extracts its own database three times, each time in two sessions of
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, review table, testbench plan |
+| views/ | the LEF abstract and the Liberty models at ss, tt and ff, written by `make views` |
 | runs/ | the table of runs, their records and the layout picture |
 
 `build/` holds every generated file and is not committed.

@@ -28,6 +28,9 @@ step() {
 # LAYOUT
 step flow make final
 
+# VIEWS
+step views make views
+
 # SIGN-OFF
 # The sign-off command runs on eight cores beside the own checks, which use one
 # or two at a time.
@@ -52,6 +55,7 @@ step idle_power make idle-power
 step idle_power_bad_input make idle-power-cases
 step trunk_report make trunk-report
 step trunk_report_bad_input make trunk-report-cases
+step views_bad_input make views-cases
 wait $signoff_job
 
 # The region clock case takes its cell models from the sign-off run's bench.

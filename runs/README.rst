@@ -174,6 +174,7 @@ RTL freeze
 
 The RTL is frozen at commit 05fb5ec, with six zoom lanes, 79,073 cells and
 0.523 mm2 of standard cells after synthesis (0.578 mm2 at scan-flop size with
-taps), which at 45% utilization and 3:2 gives a core of 3,417.8 x 2,279.4 um and a
-die of 3,438.0 x 2,301.1 um. An RTL change after this needs a reason from a report,
+taps). The outline was fixed from the measured cell area at 45% utilization and
+3:2: a core of 3,419.18 x 2,279.36 um and a die of 3,439.42 x 2,301.12 um, which
+``flow/floorplan.tcl`` holds as constants. An RTL change after this needs a reason from a report,
 a review finding or a failing test.

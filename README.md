@@ -58,8 +58,8 @@ simulation on the scan database. It measures:
 | zoom lanes | 6 |
 | cells after synthesis | 79,073 in the synthesis log of r01; 79,160 since r11, where register arrays are mapped to flops before the memory passes |
 | standard-cell area after synthesis | 0.523 mm2, 0.578 mm2 at scan-flop size with taps |
-| core for 45% at 3:2 | 3,417.8 x 2,279.4 um |
-| die | 3,438.0 x 2,301.1 um |
+| core, frozen at 45% and 3:2 | 3,419.18 x 2,279.36 um (`flow/floorplan.tcl`, derived in doc/plan.rst) |
+| die | 3,439.42 x 2,301.12 um, 7.915 mm2 |
 
 A later RTL change needs a reason from a report, a review finding or a failing
 test, and is recorded in runs/.

@@ -82,29 +82,27 @@ review and S1 to S5 from the second.
        the middle of the east edge, every sink within 1.6 mm of its gate, 3.2 ns
        planned.
      - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
-       1.116 ns at the east gates), then ``make clock-report``. The gates meet
-       1.2 ns on the routed layout (r15: 0.454 to 1.028 ns). With the clock
-       stage's own region trees and the route stage's ECO the regions end at
-       3.444 to 3.549 ns and span 0.524 ns on the final layout of r15 (r12
-       without the ECO: 3.442 to 3.691 ns and 0.678 ns; r11 with the tree
-       builder: 4.67 to 5.23 ns and 1.80 ns). front and lane meet 3.5 ns and
-       the skew across the regions meets 0.6 ns; buf and trk miss 3.5 ns by
-       0.049 and 0.040 ns, which is open
+       1.116 ns at the east gates), then ``make clock-report`` in ``make signoff``.
+       On the final layout of r17 (release 1.0) the gates meet 1.2 ns (0.455 to
+       1.030 ns), the regions end at 3.447 to 3.553 ns and span 0.517 ns. front
+       and lane meet 3.5 ns and the skew across the regions meets 0.6 ns; buf and
+       trk miss 3.5 ns by 0.053 and 0.042 ns, which is open. The stage breakdown
+       and three region-tree trials are in r16 (r11 with the tree builder: 4.67
+       to 5.23 ns and 1.80 ns)
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.
      - medium
-     - Each such pin is driven by a register or strong buffer beside it. The SDC
-       sets its own limit and the Liberty figure is listed as a macro pin limit.
+     - Each such pin is driven by a register or strong buffer beside it. The
+       flow's copy of the view asks 0.10 ns of the pins, and the Liberty figure is
+       listed as a macro pin limit.
      - ss transition report on the SRAM pins after the scan stage's repair
-       (run r05: 0 pins over 0.10 ns, from 134). On the final layout sign-off's
-       electrical check holds the 220 pins to the SDC's 0.75 ns and passes them,
-       but some exceed the flow's own 0.10 ns after routing (r09: 5, up to
-       0.34 ns at wmask0[2] of u_sram_c3_s0; r12: 4 after detailed routing,
-       up to 0.241 ns at addr1[8] of u_sram_c3_s0, all on the two SRAMs of
-       channel c3). Since the route stage's ECO buffers those nets, the final
-       layout of r13 has none over 0.10 ns; this was not measured again on
-       r15
+       (run r05: 0 pins over 0.10 ns, from 134). An SDC cannot hold pins to a
+       transition limit (OpenSTA's STA-0100), so sign-off's electrical check holds
+       the 220 pins to the SDC's 0.75 ns and passes them, and the route stage
+       measures them on the final routes against the flow's 0.10 ns
+       (``build/flow/route/sram_pins.txt``). r17 (release 1.0): 0 pins over, worst
+       0.087 ns (r12 before the route stage's ECO: 4 over, up to 0.241 ns)
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

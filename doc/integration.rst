@@ -45,8 +45,8 @@ Clock insertion
 The block's clocks are propagated inside it, from each clock pin to the clock
 pins of its flops and SRAMs. The top balances its own clock tree against these
 arrivals. They are rising-edge late arrivals with extracted parasitics, from
-``make clock-report`` at ss and ``make clock-report-ff`` at ff on the r15
-final layout.
+``make clock-report`` at ss and ``make clock-report-ff`` at ff on the final
+layout of r17 (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -57,40 +57,40 @@ final layout.
      - earliest at ff (ns)
      - latest at ff (ns)
    * - clk_core, front region (2,171)
-     - 3.068
-     - 3.499
-     - 1.127
-     - 1.333
+     - 3.067
+     - 3.492
+     - 1.129
+     - 1.330
    * - clk_core, buf region (437)
-     - 3.026
-     - 3.549
-     - 1.132
-     - 1.340
+     - 3.037
+     - 3.553
+     - 1.138
+     - 1.343
    * - clk_core, lane region (2,416)
-     - 3.112
-     - 3.444
-     - 1.176
-     - 1.298
+     - 3.118
+     - 3.447
+     - 1.180
+     - 1.301
    * - clk_core, trk region (2,867)
-     - 3.224
-     - 3.540
-     - 1.220
-     - 1.338
+     - 3.227
+     - 3.542
+     - 1.222
+     - 1.342
    * - clk_core, ungated clock_control flops (21)
-     - 3.347
+     - 3.343
      - 3.710
-     - 1.247
-     - 1.363
+     - 1.248
+     - 1.365
    * - clk_adc (836)
-     - 2.198
-     - 2.383
+     - 2.197
+     - 2.382
      - 0.795
      - 0.872
    * - clk_fab (165)
      - 1.437
      - 1.484
      - 0.550
-     - 0.568
+     - 0.567
 
 The AHB-Lite, result and scan budgets below count from the mean register clock
 arrival of their clock, so the top times those ports against a clock that
@@ -123,7 +123,7 @@ each chain shifts on one clock. Shift runs at 25 MHz (40 ns on each clock) with
 ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers, so a shift reaches every flop. The 21 flops
 of ``clock_control`` on the ungated clk_core trunk are on no chain. The chains
-below are those of the scan stage of r15 (``build/flow/scan/scan_report.txt``).
+below are those of the scan stage of r17 (``build/flow/scan/scan_report.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -180,15 +180,15 @@ block by continuing its own met5 straps onto the block's at both edges. Sign-off
 takes the block as fed at both ends of every eighth strap of each rail (about
 218 um apart), which is the pitch of the top's grid that we plan for. The static IR-drop limit of 3% per rail
 is shared between the block and the top, since their drops add. The block's own
-static drop at ss, with each SRAM at 6 mW, is 0.694% (11.1 mV) in r15, so the top
+static drop at ss, with each SRAM at 6 mW, is 0.694% (11.1 mV) in r17, so the top
 may drop up to 2.3% (about 36 mV) at the block's edges.
 
-Sign-off's power analysis of the workload run at ss gives 126.5 mW in all (r15),
+Sign-off's power analysis of the workload run at ss gives 126.5 mW in all (r17),
 with the SRAMs at the 6 mW that the specification's limits give them, since the
 SRAM's Liberty view carries no power. On the final netlist with parasitics
 extracted at ss, ``make idle-power`` gives 53.2 mW of standard-cell power in the
 workload's full-load window and 1.36 mW in its idle window (``RUN`` clear with
-the ADC streaming), a ratio of 2.55% (r15). Both SRAM figures are estimates.
+the ADC streaming), a ratio of 2.55% (r17). Both SRAM figures are estimates.
 
 Views
 -----
@@ -219,8 +219,8 @@ built.
      - the constraints of each mode, written back after reading the mode's SDC
        on the final layout with all three corners
 
-On the r15 final layout the abstract has the block's 273 ports. VPWR and VGND
-are its only supply pins and are drawn as the layout's 83 and 84 met5 straps.
+On the final layout of r17 the abstract has the block's 273 ports. VPWR and VGND
+are its only supply pins and are drawn as the layout's met5 straps.
 The obstructions are the layout's shapes widened by ten track pitches and
 merged, so met5 is one obstruction over the straps. The floorplan's met1 to met3
 routing obstructions over the monitor corner are left out, because no metal is

@@ -147,6 +147,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - not routed
      - not routed
      - estimates: regions up to 3.63 to 3.67 ns, 0.415 to 0.445 ns across; r15 trees kept
+   * - :doc:`r17_release`
+     - 627aaf0 (views ef5725e)
+     - release 1.0: ``make signoff`` from a clean clone in one invocation: SIGNOFF FAIL (rebuilt, record); ``--release``: SIGNOFF FAIL (record only)
+     - +0.461 extracted (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 220 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.45 to 3.55 ns, 0.517 ns across
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -11,40 +11,53 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-The sign-off command passes: `make signoff` rebuilt the block from a clean
-clone at commit d730edf (runs/r15) and `signoff run signoff/maluku_fsi.toml`
-ended in SIGNOFF PASS with 29 checks passed (timing in both modes at every
-corner, clock slew, electrical, the RTL proof, antennas, power, IR drop,
-routing, DRC, LVS and the function checks; the lock check had no lock folder in
-that clone). The block is not handed off: the project's own clock report
-misses its region insertion limit in two regions (buf 3.549 and trk 3.540 ns
-against 3.5 ns), which stays open in [signoff/pending](signoff/pending). The
-picture is the r15 layout with its signal wires (`scripts/layout_picture.tcl`).
-The table gives the targets and what has been measured, and the run that
-measured it; [runs/README.rst](runs/README.rst) lists every run.
+Release 1.0 is commit 627aaf0, tagged `v1.0`. `make signoff` rebuilt the block
+from a clean clone of that commit in one invocation (runs/r17). Its
+`signoff run signoff/maluku_fsi.toml` passed 29 checks and failed two: rebuilt,
+because the committed views were still r15's, and record, because the count of
+endpoints under exceptions moved from 8,156 to 8,292. Commit ef5725e then
+replaced the views with those that r17 built, and `signoff run --release` on the
+same results passed 30 checks and failed only record, on the same figure. That
+figure is now in runs/signoff.csv (`signoff run --only exceptions --record`).
+The block therefore has no SIGNOFF PASS on r17. The last one is r15's, on a
+layout that differs from r17 only in its detailed routes.
+
+The project's own clock report misses its region insertion limit in two regions
+(buf 3.553 and trk 3.542 ns against 3.5 ns), which stays open in
+[signoff/pending](signoff/pending) with its cause. Three structural changes to
+the region trees did not bring any region below 3.54 ns on placement estimates
+(runs/r16). Every other target is met. The trunk report of the release run is
+[runs/r17_trunk_report.rst](runs/r17_trunk_report.rst), and the hand-off views
+are described in [doc/integration.rst](doc/integration.rst). The picture is the
+r17 layout with its signal wires (`scripts/layout_picture.tcl`).
+
+Every figure in the table is from r17 at commit 627aaf0 unless the run column
+says otherwise; [runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r15 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r15 |
-| coverage of lines and branches | 90% | 99.47% / 98.95% | r15 |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 26 / 19 | r15 |
-| four-state simulation, control outputs unknown after reset | 0 | 0 | `make four-state` |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r15 |
-| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over on the final layout (r12: 4, worst 0.241 ns) | r13 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed (r13); 46.59% on the final layout, fill left out | r15 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.454 / 1.013 / 1.028 / 1.028 ns (front, buf, lane, trk), extracted | r15 |
-| region insertion, latest sink (ss) | 3.5 ns | 3.499 / 3.549 / 3.444 / 3.540 ns (front, buf, lane, trk), extracted; buf and trk over, open | r15 |
-| skew across the four regions (ss) | 0.6 ns | 0.524 ns, extracted | r15 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.383 / 0.185 and 1.484 / 0.047 ns, extracted | r15 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.456 ns, hold +0.082 ns (worst over corners and modes, extracted) | r15 |
-| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss | r15 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.69% (11.1 mV), 126.5 mW in all | r15 |
-| router violations, opens, shorts | 0 | 0 | r15 |
-| antennas (sign-off's check) | 0 nets | 0 | r15 |
-| clock pin slew at tt | 150 ps | 0 pins over (clocks check passes) | r15 |
-| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes (r13: 45 slew pins over at ss) | r15 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r15 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r17 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r17 |
+| coverage of lines and branches | 90% | 99.5% / 98.9% | r17 |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 28 / 20 with the region clock bench, 26 / 19 by the main bench | r17 |
+| four-state simulation, control outputs unknown after reset | 0 | 0 | r17 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r17 |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over, worst 0.087 ns on the final routes (`build/flow/route/sram_pins.txt`) | r17 |
+| die area (frozen outline) | 7.900 to 7.930 mm2 | 7.915 mm2 | r17 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r17 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.455 / 1.014 / 1.030 / 1.030 ns (front, buf, lane, trk), extracted | r17 |
+| region insertion, latest sink (ss) | 3.5 ns | 3.492 / 3.553 / 3.447 / 3.542 ns (front, buf, lane, trk), extracted; buf and trk over, open | r17 |
+| skew across the four regions (ss) | 0.6 ns | 0.517 ns, extracted | r17 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.382 / 0.185 and 1.484 / 0.047 ns, extracted | r17 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.461 ns, hold +0.082 ns (worst over corners and modes, extracted) | r17 |
+| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss | r17 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.694% (11.1 mV), 126.5 mW in all | r17 |
+| router violations, opens, shorts | 0 | 0 | r17 |
+| antennas (sign-off's check) | 0 nets | 0 | r17 |
+| clock pin slew at tt | 150 ps | 128.7 ps worst (clocks check passes) | r17 |
+| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r17 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r17 |
+| hand-off views equal to the committed ones | LEF equal, Liberty within 1% | r17's views committed at ef5725e; the release run's rebuilt check passes 4 of 4 | r17 |
 
 ## RTL freeze
 
@@ -86,32 +99,31 @@ cases, and `signoff run --early` on it. Placement with repair, the trunk timing
 and the later stages are left to `make signoff`. On a clean clone with an empty HOME at commit 9b1471e it passed all
 10 steps in 11 minutes: 4 for the sign-off function checks, 4 for synthesis,
 floorplan and global placement on eight threads, 2 for the early sign-off run
-and under a minute for the rest.
+and under a minute for the rest. At eb0953d the 11 steps took 10.5 minutes; the
+region clock case failed there for want of the cell models of CI's own function
+run, which 78dde95 gives it, and the case then passed alone (52 s).
 
 ## Sign-off
 
     make signoff
 
 rebuilds every result from the committed files to GDS (`make final`) and the
-hand-off views (`make views`), then runs
-`signoff run signoff/maluku_fsi.toml` and the project's own checks on the final
-layout: the floorplan check on the placed and the final layout, the clock report
-(`scripts/clock_report.tcl`), the shift simulation through all 12 chains, the
-four-state simulation, the idle-power ratio, and the failing case of each. It
-writes `build/signoff_run.txt`.
+hand-off views (`make views`), then runs `signoff run signoff/maluku_fsi.toml`
+beside the project's own checks on the final layout: the floorplan check with
+the scan chains on the placed and the final layout, the clock report at ss and
+ff (`scripts/clock_report.tcl`), the shift simulation through all 12 chains, the
+four-state simulation, the idle-power ratio, the trunk report
+(`scripts/trunk_report.py`), the views' generators and the failing case of each.
+It writes `build/signoff_run.txt`.
 
-It last ran from a clean clone in runs/r15, in three invocations of make in one
-folder. `make scan` and `make groute`, started at commit 8f5c90e, built synthesis to
-scan stitching in 42 minutes and the clock stage and global routing in 24, on
-eight threads. `make signoff`, at commit d730edf (which changes only the
-route stage's ECO and the records), found those stages current and took 148
-minutes: the route stage with its repair and ECO, the final stage and the GDS
-98 minutes with routing on twelve threads, the sign-off command 29 minutes on
-eight cores, and the own checks 21 minutes. So the whole rebuild took about
-3.6 hours on 15 cores. Its log is
-[runs/r15_signoff_run.txt](runs/r15_signoff_run.txt). The route stage
-extracts its own database three times, each time in two sessions of
-`flow/extract.tcl`, because extraction rewrites the wires that it measures.
+It last ran in runs/r17, from a clean clone of commit 627aaf0 in one invocation,
+in a folder beside the lock so that the lock was compared. Synthesis to GDS took
+183 minutes on eight threads (routing on twelve), the views 7 minutes, and the
+sign-off command and the own checks 37 minutes side by side, 3.8 hours
+in all on 15 cores. Its log is [runs/r17_signoff_run.txt](runs/r17_signoff_run.txt).
+The route stage extracts its own database three times, each time in two
+sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
+measures.
 
 ## Layout of the repository
 

@@ -149,7 +149,7 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - estimates: regions up to 3.63 to 3.67 ns, 0.415 to 0.445 ns across; r15 trees kept
    * - :doc:`r17_release`
      - 627aaf0 (views ef5725e)
-     - release 1.0: ``make signoff`` from a clean clone in one invocation: SIGNOFF FAIL (rebuilt, record); ``--release``: SIGNOFF FAIL (record only)
+     - release 1.0: ``make signoff`` from a clean clone in one invocation: SIGNOFF FAIL (rebuilt, record); ``--release``: SIGNOFF FAIL (record only), then SIGNOFF PASS at cb03fe3 once recorded
      - +0.461 extracted (sign-off)
      - 0
      - +0.082 (sign-off)

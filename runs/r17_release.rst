@@ -63,7 +63,9 @@ bench, so mutants 16, 20 and 94 are listed as survivors there. The project's
 own clock report, which the bars do not read, stays open.
 
 ``signoff run --only exceptions --record`` then wrote the exceptions figures of
-r17 to ``runs/signoff.csv`` (commit cb03fe3).
+r17 to ``runs/signoff.csv`` (commit cb03fe3). ``signoff run --release -j 14`` on
+the same r17 results at cb03fe3 then ended in SIGNOFF PASS with 31 checks passed
+(``runs/r17_release2_summary.txt``).
 
 Own checks
 ----------

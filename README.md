@@ -18,9 +18,12 @@ because the committed views were still r15's, and record, because the count of
 endpoints under exceptions moved from 8,156 to 8,292. Commit ef5725e then
 replaced the views with those that r17 built, and `signoff run --release` on the
 same results passed 30 checks and failed only record, on the same figure. That
-figure is now in runs/signoff.csv (`signoff run --only exceptions --record`).
-The block therefore has no SIGNOFF PASS on r17. The last one is r15's, on a
-layout that differs from r17 only in its detailed routes.
+figure was then recorded in runs/signoff.csv (`signoff run --only exceptions
+--record`, commit cb03fe3), and `signoff run --release` on the same r17 results
+at cb03fe3 ended in SIGNOFF PASS with 31 checks passed
+([runs/r17_release2_summary.txt](runs/r17_release2_summary.txt)). No single
+`make signoff` invocation has yet ended in SIGNOFF PASS at a commit that holds its
+own views.
 
 The project's own clock report misses its region insertion limit in two regions
 (buf 3.553 and trk 3.542 ns against 3.5 ns), which stays open in

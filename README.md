@@ -99,12 +99,12 @@ clock bench's failing cases, the flow through global placement (`make gpl`, a
 global placement without the place stage's timing-driven rounds and repair),
 the floorplan check with its chain settings on that database and its failing
 cases, and `signoff run --early` on it. Placement with repair, the trunk timing
-and the later stages are left to `make signoff`. On a clean clone with an empty HOME at commit 9b1471e it passed all
-10 steps in 11 minutes: 4 for the sign-off function checks, 4 for synthesis,
+and the later stages are left to `make signoff`. CI on a clean checkout with an
+empty HOME passed at c9b94fa in 690 s (11.5 minutes), within the statement's
+aim of 20 minutes. At 9b1471e, on a clean clone here with an empty HOME, the 10
+steps took 11 minutes: 4 for the sign-off function checks, 4 for synthesis,
 floorplan and global placement on eight threads, 2 for the early sign-off run
-and under a minute for the rest. At eb0953d the 11 steps took 10.5 minutes; the
-region clock case failed there for want of the cell models of CI's own function
-run, which 78dde95 gives it, and the case then passed alone (52 s).
+and under a minute for the rest.
 
 ## Sign-off
 

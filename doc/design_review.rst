@@ -83,7 +83,7 @@ review and S1 to S5 from the second.
        planned.
      - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
        1.116 ns at the east gates), then ``make clock-report`` in ``make signoff``.
-       On the final layout of r17 (release 1.0) the gates meet 1.2 ns (0.455 to
+       On the final layout of r18 (commit fd44629, equal to r17, release 1.0) the gates meet 1.2 ns (0.455 to
        1.030 ns), the regions end at 3.447 to 3.553 ns and span 0.517 ns. front
        and lane meet 3.5 ns and the skew across the regions meets 0.6 ns; buf and
        trk miss 3.5 ns by 0.053 and 0.042 ns, which is open. The stage breakdown
@@ -101,7 +101,7 @@ review and S1 to S5 from the second.
        transition limit (OpenSTA's STA-0100), so sign-off's electrical check holds
        the 220 pins to the SDC's 0.75 ns and passes them, and the route stage
        measures them on the final routes against the flow's 0.10 ns
-       (``build/flow/route/sram_pins.txt``). r17 (release 1.0): 0 pins over, worst
+       (``build/flow/route/sram_pins.txt``). r18 (equal to r17, release 1.0): 0 pins over, worst
        0.087 ns (r12 before the route stage's ECO: 4 over, up to 0.241 ns)
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3

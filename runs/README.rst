@@ -156,6 +156,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 220 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.45 to 3.55 ns, 0.517 ns across
+   * - :doc:`r18_closing`
+     - fd44629
+     - ``make signoff`` from a clean clone in one invocation: SIGNOFF PASS; every database and view equal to r17's
+     - +0.461 extracted (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 220 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.45 to 3.55 ns, 0.517 ns across
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -11,56 +11,60 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-Release 1.0 is commit 627aaf0, tagged `v1.0`. `make signoff` rebuilt the block
-from a clean clone of that commit in one invocation (runs/r17). Its
-`signoff run signoff/maluku_fsi.toml` passed 29 checks and failed two: rebuilt,
-because the committed views were still r15's, and record, because the count of
-endpoints under exceptions moved from 8,156 to 8,292. Commit ef5725e then
-replaced the views with those that r17 built, and `signoff run --release` on the
-same results passed 30 checks and failed only record, on the same figure. That
-figure was then recorded in runs/signoff.csv (`signoff run --only exceptions
---record`, commit cb03fe3), and `signoff run --release` on the same r17 results
-at cb03fe3 ended in SIGNOFF PASS with 31 checks passed
-([runs/r17_release2_summary.txt](runs/r17_release2_summary.txt)). No single
-`make signoff` invocation has yet ended in SIGNOFF PASS at a commit that holds its
-own views.
+`make signoff` from a clean clone of commit fd44629, in one invocation and in a
+folder beside the lock, ended in SIGNOFF PASS with 31 checks passed, the lock,
+the committed views (rebuilt) and the outline goal among them (runs/r18,
+[runs/r18_signoff_summary.txt](runs/r18_signoff_summary.txt)). Every own check
+passed but the clock report. r18 repeated the release run r17 byte for byte,
+from the floorplan database to the final layout and the views, since nothing
+that the flow reads changed between them.
+
+Release 1.0 is commit 627aaf0, tagged `v1.0`, whose `make signoff` run is r17.
+That run failed rebuilt, because the committed views were still r15's, and
+record, because the count of endpoints under exceptions moved from 8,156 to
+8,292. Commit ef5725e then committed the views that r17 built and cb03fe3 the
+moved figure, and `signoff run --release` on the r17 results at cb03fe3 ended in
+SIGNOFF PASS with 31 checks passed
+([runs/r17_release2_summary.txt](runs/r17_release2_summary.txt)). r18 is the
+same layout and views at a commit that holds them.
 
 The project's own clock report misses its region insertion limit in two regions
 (buf 3.553 and trk 3.542 ns against 3.5 ns), which stays open in
 [signoff/pending](signoff/pending) with its cause. Three structural changes to
 the region trees did not bring any region below 3.54 ns on placement estimates
-(runs/r16). Every other target is met. The trunk report of the release run is
-[runs/r17_trunk_report.rst](runs/r17_trunk_report.rst), and the hand-off views
+(runs/r16). Every other target is met. The trunk report of the closing run is
+[runs/r18_trunk_report.rst](runs/r18_trunk_report.rst), and the hand-off views
 are described in [doc/integration.rst](doc/integration.rst). The picture is the
-r17 layout with its signal wires (`scripts/layout_picture.tcl`).
+r18 layout with its signal wires (`scripts/layout_picture.tcl`), equal to
+r17's.
 
-Every figure in the table is from r17 at commit 627aaf0 unless the run column
-says otherwise; [runs/README.rst](runs/README.rst) lists every run.
+Every figure in the table is from r18 at commit fd44629, and equals r17's at
+627aaf0; [runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r17 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r17 |
-| coverage of lines and branches | 90% | 99.5% / 98.9% | r17 |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 28 / 20 with the region clock bench, 26 / 19 by the main bench | r17 |
-| four-state simulation, control outputs unknown after reset | 0 | 0 | r17 |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r17 |
-| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over, worst 0.087 ns on the final routes (`build/flow/route/sram_pins.txt`) | r17 |
-| die area (frozen outline) | 7.900 to 7.930 mm2 | 7.915 mm2 | r17 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r17 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.455 / 1.014 / 1.030 / 1.030 ns (front, buf, lane, trk), extracted | r17 |
-| region insertion, latest sink (ss) | 3.5 ns | 3.492 / 3.553 / 3.447 / 3.542 ns (front, buf, lane, trk), extracted; buf and trk over, open | r17 |
-| skew across the four regions (ss) | 0.6 ns | 0.517 ns, extracted | r17 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.382 / 0.185 and 1.484 / 0.047 ns, extracted | r17 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.461 ns, hold +0.082 ns (worst over corners and modes, extracted) | r17 |
-| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss | r17 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.694% (11.1 mV), 126.5 mW in all | r17 |
-| router violations, opens, shorts | 0 | 0 | r17 |
-| antennas (sign-off's check) | 0 nets | 0 | r17 |
-| clock pin slew at tt | 150 ps | 128.7 ps worst (clocks check passes) | r17 |
-| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r17 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r17 |
-| hand-off views equal to the committed ones | LEF equal, Liberty within 1% | r17's views committed at ef5725e; the release run's rebuilt check passes 4 of 4 | r17 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r18 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r18 |
+| coverage of lines and branches | 90% | 99.5% / 98.9% | r18 |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 28 / 20 with the region clock bench, 26 / 19 by the main bench | r18 |
+| four-state simulation, control outputs unknown after reset | 0 | 0 | r18 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r18 |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over, worst 0.087 ns on the final routes (`build/flow/route/sram_pins.txt`) | r18 |
+| die area (frozen outline) | 7.900 to 7.930 mm2 | 7.915 mm2 | r18 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r18 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.455 / 1.014 / 1.030 / 1.030 ns (front, buf, lane, trk), extracted | r18 |
+| region insertion, latest sink (ss) | 3.5 ns | 3.492 / 3.553 / 3.447 / 3.542 ns (front, buf, lane, trk), extracted; buf and trk over, open | r18 |
+| skew across the four regions (ss) | 0.6 ns | 0.517 ns, extracted | r18 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.382 / 0.185 and 1.484 / 0.047 ns, extracted | r18 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.461 ns, hold +0.082 ns (worst over corners and modes, extracted) | r18 |
+| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss | r18 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.694% (11.1 mV), 126.5 mW in all | r18 |
+| router violations, opens, shorts | 0 | 0 | r18 |
+| antennas (sign-off's check) | 0 nets | 0 | r18 |
+| clock pin slew at tt | 150 ps | 128.7 ps worst (clocks check passes) | r18 |
+| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r18 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r18 |
+| hand-off views equal to the committed ones | LEF equal, Liberty within 1% | rebuilt passes 4 of 4: the LEF and the three Liberty files that r18 built equal the committed ones byte for byte | r18 |
 
 ## RTL freeze
 
@@ -119,11 +123,13 @@ four-state simulation, the idle-power ratio, the trunk report
 (`scripts/trunk_report.py`), the views' generators and the failing case of each.
 It writes `build/signoff_run.txt`.
 
-It last ran in runs/r17, from a clean clone of commit 627aaf0 in one invocation,
+It last ran in runs/r18, from a clean clone of commit fd44629 in one invocation,
 in a folder beside the lock so that the lock was compared. Synthesis to GDS took
-183 minutes on eight threads (routing on twelve), the views 7 minutes, and the
-sign-off command and the own checks 37 minutes side by side, 3.8 hours
-in all on 15 cores. Its log is [runs/r17_signoff_run.txt](runs/r17_signoff_run.txt).
+190 minutes on eight threads (routing on twelve), the views 6 minutes, and the
+sign-off command and the own checks 33 minutes side by side, 3.8 hours
+in all on 15 cores. Its log is [runs/r18_signoff_run.txt](runs/r18_signoff_run.txt).
+At these pinned thread counts the flow repeats exactly: r18's databases,
+netlist, views and picture equal r17's byte for byte.
 The route stage extracts its own database three times, each time in two
 sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
 measures.

@@ -158,7 +158,7 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - regions 3.45 to 3.55 ns, 0.517 ns across
    * - :doc:`r18_closing`
      - fd44629
-     - ``make signoff`` from a clean clone in one invocation: SIGNOFF PASS; every database and view equal to r17's
+     - ``make signoff`` from a clean clone in one invocation: SIGNOFF PASS; ``--release``: SIGNOFF PASS; every database and view equal to r17's
      - +0.461 extracted (sign-off)
      - 0
      - +0.082 (sign-off)

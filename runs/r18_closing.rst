@@ -63,8 +63,11 @@ and 20 of 20. The worst clock pin slew at tt is 128.7 ps. No recorded figure
 moved, so ``runs/signoff.csv`` was not rewritten.
 
 ``signoff run signoff/maluku_fsi.toml --release -j 14 --out
-build/signoff-release`` on the same results is recorded in
-``runs/r18_release_summary.txt``.
+build/signoff-release`` on the same results, in the same clone, also ended in
+SIGNOFF PASS with 31 checks passed (``runs/r18_release_summary.txt``). The
+release bars count the main bench alone: mutants 26 of 30 and 19 of 20,
+coverage 99.5% and 98.9%. Survivors 16, 20 and 94, which the region clock bench
+catches, are listed there as the release bars read them.
 
 Own checks
 ----------

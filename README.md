@@ -15,7 +15,9 @@ registers are in [doc/interface.rst](doc/interface.rst).
 folder beside the lock, ended in SIGNOFF PASS with 31 checks passed, the lock,
 the committed views (rebuilt) and the outline goal among them (runs/r18,
 [runs/r18_signoff_summary.txt](runs/r18_signoff_summary.txt)). Every own check
-passed but the clock report. r18 repeated the release run r17 byte for byte,
+passed but the clock report. `signoff run --release` on the same results also
+ended in SIGNOFF PASS with 31 checks passed
+([runs/r18_release_summary.txt](runs/r18_release_summary.txt)). r18 repeated the release run r17 byte for byte,
 from the floorplan database to the final layout and the views, since nothing
 that the flow reads changed between them.
 

@@ -196,9 +196,10 @@ four-state-cases:
 region-clock-cases:
 	tests/cases/front_gate_open.sh
 
-# Trunk, region and local tree figures at ss on the final layout, and two
-# broken copies of the trunk stage (an ungated flop, a region behind two gates)
-# that must fail. On a routed copy a moved clock pin has no wire, so the report
+# Trunk, region and local tree figures at ss on the final layout, and three
+# broken copies of the trunk stage (a region flop on the ungated trunk, a
+# region behind two gates, a clock_control flop behind five delay cells) that
+# must fail. On a routed copy a moved clock pin has no wire, so the report
 # stops on the missing parasitics before it judges the one-gate rule.
 clock-report: $(FINAL_DB) $(SRAM_VIEWS)
 	CLOCK_DB=$(FINAL_DB) CLOCK_OUT=build/clock_report/clock_report.txt $(OPENROAD) scripts/clock_report.tcl

@@ -374,7 +374,7 @@ proc balance {branches tolerance} {
   return $inserted
 }
 
-set inserted [expr {[balance_roots $core_branches 0.04 5] + [balance $adc_branches 0.04] + [balance $fab_branches 0.04]}]
+set inserted [expr {[balance_roots $core_branches 0.02 0.03 0.45 6] + [balance $adc_branches 0.04] + [balance $fab_branches 0.04]}]
 puts "balancing: $inserted delay cells"
 detailed_placement
 global_connect

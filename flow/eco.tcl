@@ -667,6 +667,6 @@ foreach name [dict keys $changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_eco.rpt
+end_incremental_route $out_dir/congestion_eco.rpt
 global_connect
 route_changes ECO

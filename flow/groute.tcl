@@ -99,13 +99,14 @@ set slow_nets {}
 # 1.6 ns behind the other clk_fab port registers (runs/r11). The region trees
 # of clk_core are sized and balanced by the clock stage, and a repeater on one
 # of their nets would put its sinks behind the others (runs/r11), so their
-# nets are only reported here.
+# nets are only reported here. So is the clk_core trunk, whose single span
+# reaches the east gates with about 0.6 ns of slew by design.
 set region_tree_worst 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getName] eq "clk_fab_far"} {
     continue
   }
-  if {[regexp {^clock_(front|buf|lane|trk)_(stem|root|mid|tap|leaf)_[0-9]+_net} [$net getName]]} {
+  if {[regexp {^clock_(front|buf|lane|trk)_(stem|root|mid|tap|leaf)_[0-9]+_net|^clk_core_trunk_[0-9]+$} [$net getName]]} {
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
       set region_tree_worst [expr {max($region_tree_worst, [get_property $pin slew_max])}]
     }
@@ -129,7 +130,7 @@ foreach net [$block getNets] {
   }
 }
 puts "slow clock nets: [llength $slow_nets]"
-puts [format "region tree nets: worst input slew %.3f ns at ss, not cut" $region_tree_worst]
+puts [format "region tree and trunk nets: worst input slew %.3f ns at ss, not cut" $region_tree_worst]
 
 foreach entry $slow_nets {
   lassign $entry net_name slew
@@ -231,8 +232,8 @@ set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-global_route -guide_file $out_dir/route.guide -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -guide_file $out_dir/route.guide -congestion_iterations 30 -allow_congestion -verbose
+write_congestion $out_dir/congestion.rpt
 write_db $out_dir/${design}_initial.odb
 
 # REPAIR AT GLOBAL ROUTE
@@ -246,7 +247,7 @@ report_tns
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair_design.rpt
+end_incremental_route $out_dir/congestion_repair_design.rpt
 
 # Repair runs outside the incremental route, whose own updates stop on the
 # remaining overflow (GRT-0232).
@@ -257,7 +258,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 60 -ski
 repair_timing -hold -hold_margin 0.15 -max_utilization 60
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair_timing.rpt
+end_incremental_route $out_dir/congestion_repair_timing.rpt
 check_placement -verbose
 write_db $out_dir/$design.odb
 

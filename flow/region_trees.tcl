@@ -259,11 +259,21 @@ proc build_region_tree {region} {
 
 # BALANCING OF ROOTS
 # A branch is a net whose driver is a root buffer (or a trunk flop buffer). Its
-# delay chain stands between that driver's input and the net above it. Each
-# round measures every branch, takes as target the latest sink among branches
-# without a chain, and adds cells to a branch that ends earlier than the target
-# by more than the tolerance, or takes its last cell out where it ends later.
-# Delay cells ahead of a root unload the gate, so the rounds measure again.
+# delay chain stands between that driver's input and the net above it.
+#
+# The target is the latest sink of the branches without a chain. Those
+# branches cannot be made earlier, so the target is the least insertion that
+# the trees allow. Every other branch takes the sum of menu cells that best
+# fills its room to a guard below the target, and comes out again only when it
+# ends past the target by more than a tolerance. No delay cell then puts a
+# region much past its slowest tree. Until r18 each branch took the cell
+# nearest its deficit, which put the latest sink of every region up to 0.1 ns
+# past the target. A branch whose earliest sink would stay more than the window
+# below the target may fill the tolerance as well.
+#
+# Delay cells ahead of a root unload the stem, so the rounds measure again. A
+# chain on one of the large front branches moves the whole front region by
+# about 0.03 ns, and the tolerance keeps that from swinging the rounds.
 proc branch_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -314,8 +324,13 @@ proc add_chain_cell {name cell} {
   $root setDoNotTouch 0
   # The newest cell drives the root, so the chain's cells are found by number
   # from the root upwards; older cells are renumbered by name order below.
+  # West of the root, or east of it where the core edge is too near.
+  set chain_x [expr {$x - (8 + 5 * $count) * $::dbu}]
+  if {$chain_x < [[$::block getCoreArea] xMin] + $::dbu} {
+    set chain_x [expr {$x + (8 + 5 * $count) * $::dbu}]
+  }
   insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [list "[$root getName]/A"] \
-    -location [list [um [expr {$x - (8 + 5 * $count) * $::dbu}]] [um $y]] \
+    -location [list [um $chain_x] [um $y]] \
     -buffer_name ${name}_delay_$count -net_name ${name}_delay_net_$count
   $upstream setDoNotTouch $kept_net
   $root setDoNotTouch $kept_root
@@ -330,76 +345,98 @@ proc add_chain_cell {name cell} {
 # Delay of each chain cell on a clkbuf_16 or delay-cell input at ss, as the
 # first rounds measured them on the clock-stage database.
 set chain_menu {clkbuf_2 0.19 clkdlybuf4s15_2 0.365 clkdlybuf4s25_2 0.50 clkdlybuf4s50_2 0.90}
-proc chain_cell_for {deficit} {
-  set best ""
-  set best_error 1e9
-  foreach {cell delay} $::chain_menu {
-    if {abs($deficit - $delay) < $best_error} {
-      set best $cell
-      set best_error [expr {abs($deficit - $delay)}]
+
+# Every sum of up to four menu cells, as {delay cells}, in rising delay.
+proc chain_sums {} {
+  set sums [list [list 0.0 {}]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set grown {}
+    foreach sum $sums {
+      lassign $sum delay cells
+      foreach {cell cell_delay} $::chain_menu {
+        # Cells are kept in menu order, so that each set is made once.
+        if {[llength $cells] > 0 && [lsearch [dict keys $::chain_menu] $cell] < [lsearch [dict keys $::chain_menu] [lindex $cells end]]} {
+          continue
+        }
+        lappend grown [list [expr {$delay + $cell_delay}] [concat $cells [list $cell]]]
+      }
+    }
+    set sums [concat $sums $grown]
+  }
+  return [lsort -real -index 0 $sums]
+}
+set chain_sums [chain_sums]
+
+# The cells of the largest sum that fits the room, shortest first.
+proc chain_fill {room} {
+  set best {}
+  foreach sum $::chain_sums {
+    if {[lindex $sum 0] <= $room} {
+      set best [lindex $sum 1]
     }
   }
   return $best
 }
 
-proc balance_roots {branches tolerance rounds} {
+proc balance_roots {branches guard tolerance window rounds} {
   set added 0
   set removed 0
-  # A cell is added only where the branch is early by more than half the
-  # shortest cell, so that a branch does not swing from early to late. Cells
-  # are chosen from the menu and the branches measured once a round, since
-  # each estimate of the whole block takes several seconds.
-  set threshold [expr {max($tolerance, 0.5 * [lindex $::chain_menu 1])}]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set latest [dict create]
+    set earliest [dict create]
     set chainless {}
     foreach name $branches {
-      dict set latest $name [lindex [branch_arrivals [$::block findNet $name]] 2]
-      if {[llength [chain_cells $name]] == 0 && [llength [branch_sinks [$::block findNet $name]]] >= 20} {
-        lappend chainless [dict get $latest $name]
+      lassign [branch_arrivals [$::block findNet $name]] - low high
+      dict set latest $name $high
+      dict set earliest $name $low
+      if {[llength [chain_cells $name]] == 0} {
+        lappend chainless $high
       }
     }
     if {[llength $chainless] == 0} {
       set chainless [dict values $latest]
     }
     set target [tcl::mathfunc::max {*}$chainless]
-    puts [format "balance round %d: target %.3f ns" $round $target]
+    puts [format "balance round %d: target %.3f ns, sinks %.3f to %.3f ns" $round $target \
+      [tcl::mathfunc::min {*}[dict values $earliest]] [tcl::mathfunc::max {*}[dict values $latest]]]
     set changed 0
     foreach name $branches {
-      set offset [expr {$target - [dict get $latest $name]}]
-      # Late: the chain cell nearest the root comes out, and the loop below
-      # puts in the cell that best fits what is then left, if anything. A
-      # cell that leaves the branch no closer to the target stays.
+      set room [expr {$target - [dict get $latest $name]}]
+      # Late by more than the tolerance: chain cells come out, nearest the
+      # root first.
       set cells [chain_cells $name]
-      if {$offset < -$tolerance && [llength $cells] > 0} {
+      while {$room < -$tolerance && [llength $cells] > 0} {
         set last [lindex $cells end]
         set cell [string map {sky130_fd_sc_hd__ ""} [[$last getMaster] getName]]
-        set delay [dict get $::chain_menu $cell]
-        set left [expr {$offset + $delay}]
-        set best_left [expr {$left > $threshold ? abs($left - [dict get $::chain_menu [chain_cell_for $left]]) : abs($left)}]
-        if {$best_left < -$offset - 0.02} {
-          remove_chain_cell $last
-          incr removed
-          incr changed
-          puts [format "  %s: %s removed, %.3f ns late before" $name $cell [expr {-$offset}]]
-          set offset $left
-          # The timer's parasitics must be made again before the next edit
-          # (EST-0104 otherwise).
-          estimate_parasitics -placement
-        }
+        remove_chain_cell $last
+        set cells [lrange $cells 0 end-1]
+        set room [expr {$room + [dict get $::chain_menu $cell]}]
+        incr removed
+        incr changed
+        puts [format "  %s: %s removed" $name $cell]
+        # The timer's parasitics must be made again before the next edit
+        # (EST-0104 otherwise).
+        estimate_parasitics -placement
       }
-      set count 0
-      while {$offset > $threshold} {
-        set cell [chain_cell_for $offset]
+      # The room is filled to the guard below the target. A branch whose
+      # earliest sink is still outside the window may take the tolerance too,
+      # so that it does not widen the skew across the regions.
+      set fill [chain_fill [expr {$room - $guard}]]
+      set low [expr {[dict get $earliest $name] - $room + $target - [dict get $latest $name]}]
+      if {[llength $fill] == 0 && $low < $target - $window} {
+        set fill [chain_fill [expr {$room + $tolerance}]]
+      }
+      if {[llength $cells] + [llength $fill] > 8} {
+        error "$name needs more than 8 delay cells"
+      }
+      foreach cell $fill {
         add_chain_cell $name $cell
         incr added
         incr changed
-        set offset [expr {$offset - [dict get $::chain_menu $cell]}]
-        puts [format "  %s: %s added" $name $cell]
-        if {[incr count] > 8} {
-          error "$name needs more than 8 delay cells in one round"
-        }
+      }
+      if {[llength $fill] > 0} {
+        puts [format "  %s: %s added for %.3f ns of room" $name [join $fill " "] $room]
       }
     }
     if {$changed == 0} {

@@ -151,7 +151,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair.rpt
+end_incremental_route $out_dir/congestion_repair.rpt
 global_connect
 
 route_changes "post-route repair"

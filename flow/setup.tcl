@@ -133,3 +133,27 @@ proc report_sram_pins {path} {
   close $handle
 }
 
+
+# CONGESTION REPORTS
+# global_route copies the -congestion_report_file name only when it builds its
+# grid, so the name is not used by -end_incremental and a dangling copy of it
+# names a stray file later. The reports are written from the router's
+# "Global route" markers instead, cleared first because they are kept in the
+# database and an incremental route replaces them only when it overflows.
+proc write_congestion {file_name} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    close [open $file_name w]
+  } else {
+    $category writeTR $file_name
+  }
+}
+
+proc end_incremental_route {file_name} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route -end_incremental -allow_congestion -verbose
+  write_congestion $file_name
+}

@@ -123,10 +123,13 @@ set east_flops [lsort -command $by_name $east_flops]
 
 # STAGE POSITIONS
 # The trunk runs from the pin to just past the stack's east end, where the lane
-# and trk gates sit. It is cut into spans of about the planned pitch, and each
-# span starts with a stage. No stage stands at the east end, because there it
-# would drive no wire and only add its own delay (0.37 ns at ss).
-set stage_pitch 1000.0
+# and trk gates sit. It is cut into spans of about the stage pitch, and each
+# span starts with a stage. A clkbuf_16 costs about 0.27 ns at ss before its
+# load, and the double-width met3 adds little resistance, so one stage at the
+# pin drives all 1.95 mm. On placement estimates at ss that reached the east
+# gates at 0.78 ns with 0.66 ns of slew, against 1.12 ns and 0.34 ns with two
+# 1 mm spans; the slower edge costs each gate about 0.1 ns (runs/r19).
+set stage_pitch 2000.0
 set trunk_start $core_lx
 set trunk_end [expr {$stack_east + 5.0}]
 set spans [expr {max(1, round(($trunk_end - $trunk_start) / $stage_pitch))}]
@@ -137,7 +140,7 @@ for {set stage 0} {$stage < $spans} {incr stage} {
 
 # NETLIST
 set stage_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set flop_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set flop_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set stages {}
 set trunk_nets [list $port_net]
 foreach x $stage_xs {
@@ -173,8 +176,10 @@ proc move_clock {inst net} {
 
 # A trunk net that reaches a flop's clock pin counts as a leaf net, which the
 # router keeps off the clock layers and the estimate gives the signal RC. The
-# flops on the trunk get a clkbuf_4 of their own, so the trunk nets stay
-# non-leaf.
+# flops on the trunk get a clkbuf_8 of their own, so the trunk nets stay
+# non-leaf. With a clkbuf_4 the west group saw 0.22 ns of slew, and the global
+# route stage cut that net with a repeater that put seven of its flops 0.29 ns
+# behind the rest (r18).
 set flop_buffers {}
 proc flop_buffer {name trunk_net flops} {
   set buffer [odb::dbInst_create $::block $::flop_master clk_core_flops_buffer_$name]

@@ -425,6 +425,7 @@ line
 line "CLK_CORE REGIONS"
 line [format "%-8s %7s %7s %6s %8s %8s %8s %8s" region sinks flops SRAM "min ns" "mean ns" "max ns" "skew ns"]
 set extremes {}
+set region_latest {}
 set all_region_values {}
 foreach region $regions {
   set values {}
@@ -457,6 +458,7 @@ foreach region $regions {
   lassign [statistics $values] count low mean high skew
   line [format "%-8s %7d %7d %6d %8.3f %8.3f %8.3f %8.3f" $region $count [expr {$count - $macros}] $macros $low $mean $high $skew]
   lappend extremes [format "%-8s earliest %-60s %.3f ns" $region [plain $earliest] $low] [format "%-8s latest   %-60s %.3f ns" "" [plain $latest] $high]
+  lappend region_latest $latest
   set all_region_values [concat $all_region_values $values]
   figure clock_${region}_sinks $count
   figure clock_${region}_min_ns [format %.3f $low]
@@ -495,10 +497,37 @@ if {[llength $values] == 0} {
   fail "no ungated clk_core sink is timed"
 } else {
   lassign [statistics $values] count low mean high skew
-  line [format "%d sinks, %.3f to %.3f ns (no limit)" $count $low $high]
+  line [format "%d sinks, %.3f to %.3f ns, limit %.1f ns" $count $low $high $region_limit]
   figure clock_control_sinks $count
   figure clock_control_min_ns [format %.3f $low]
   figure clock_control_max_ns [format %.3f $high]
+  # The gates exempt these flops, but the insertion limit holds for every
+  # clk_core sink.
+  if {$high > $region_limit} {
+    fail [format "ungated clk_core flops insertion %.3f ns is over %.1f ns" $high $region_limit]
+  }
+}
+
+# CLK_CORE LATEST SINK
+set core_values {}
+set core_latest ""
+foreach sink [dict keys $sinks(clk_core)] {
+  if {[dict exists $arrivals $sink]} {
+    set value [dict get $arrivals $sink]
+    lappend core_values $value
+    if {$core_latest eq "" || $value > [dict get $arrivals $core_latest]} {
+      set core_latest $sink
+    }
+  }
+}
+if {[llength $core_values] > 0} {
+  set core_high [dict get $arrivals $core_latest]
+  line
+  line "CLK_CORE INSERTION"
+  line [format "latest of all %d clk_core sinks %s at %.3f ns, margin %.3f ns to %.1f ns" \
+    [llength $core_values] [plain $core_latest] $core_high [expr {$region_limit - $core_high}] $region_limit]
+  figure clk_core_insertion_ns [format %.3f $core_high]
+  figure clk_core_insertion_margin_ns [format %.3f [expr {$region_limit - $core_high}]]
 }
 
 # ONE-GATE RULE
@@ -615,6 +644,26 @@ if {[llength $untimed] > 0} {
   line "[llength $untimed] sinks have no rising clock arrival"
   list_names [lmap pin $untimed {plain $pin}]
   fail "[llength $untimed] sinks have no rising clock arrival"
+}
+
+# WITHOUT DERATE
+# For the integration notes only. The limits are judged above, with the
+# SDC's late derate.
+if {[llength $core_values] > 0} {
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -late 1.0 -net_delay
+  line
+  line "WITHOUT DERATE (information, not judged)"
+  foreach sink [lsort -unique [concat $region_latest [list $core_latest]]] {
+    set value [arrival $sink]
+    if {$value ne ""} {
+      line [format "%-66s %8.3f ns" [plain $sink] $value]
+    }
+  }
+  set value [arrival $core_latest]
+  if {$value ne ""} {
+    figure clk_core_insertion_underated_ns [format %.3f $value]
+  }
 }
 
 # RESULT

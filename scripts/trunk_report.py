@@ -107,10 +107,20 @@ for region in REGIONS:
         lines.append(f"     - {need(clock, f'clock_{region}_{key}', CLOCK_REPORT)}")
     for key in ["min_ns", "insertion_ns"]:
         lines.append(f"     - {need(fast, f'clock_{region}_{key}', CLOCK_REPORT_FF)}")
+lines.append("   * - clock_control, ungated")
+for key in ["sinks", "min_ns"]:
+    lines.append(f"     - {need(clock, f'clock_control_{key}', CLOCK_REPORT)}")
+lines += ["     - ", f"     - {need(clock, 'clock_control_max_ns', CLOCK_REPORT)}", "     - "]
+for key in ["min_ns", "max_ns"]:
+    lines.append(f"     - {need(fast, f'clock_control_{key}', CLOCK_REPORT_FF)}")
 lines += [
     "",
-    f"The limits are 3.5 ns of insertion in each region and 0.6 ns of skew over all "
-    f"four. The skew across the regions is "
+    f"The limits are 3.5 ns of insertion at every clk_core sink, the ungated flops of "
+    f"clock_control included, and 0.6 ns of skew over the four regions. The latest sink "
+    f"is at {need(clock, 'clk_core_insertion_ns', CLOCK_REPORT)} ns, "
+    f"{need(clock, 'clk_core_insertion_margin_ns', CLOCK_REPORT)} ns inside the limit "
+    f"({need(clock, 'clk_core_insertion_underated_ns', CLOCK_REPORT)} ns without the 5% late "
+    f"derate). The skew across the regions is "
     f"{need(clock, 'clk_core_region_skew_ns', CLOCK_REPORT)} ns.",
     "",
     "Other clocks",

@@ -1,5 +1,6 @@
-# Two broken copies of a clk_core tree, on which scripts/clock_report.tcl must
-# fail the one-gate rule. CLOCK_DB picks the source (default: the trunk stage).
+# Three broken copies of a clk_core tree, on which scripts/clock_report.tcl must
+# fail: two on the one-gate rule, one on the insertion limit of an ungated flop.
+# CLOCK_DB picks the source (default: the trunk stage).
 set source build/flow/trunk/maluku_fsi.odb
 if {[info exists ::env(CLOCK_DB)]} {
   set source $::env(CLOCK_DB)
@@ -70,8 +71,36 @@ move_pin $flop_pin $lane_net
 
 # The buf gate behind the front gate, so that every buf sink passes two gates.
 set buf_clock [gate_pin buf CLK]
+set buf_trunk [$buf_clock getNet]
 move_pin $buf_clock [[gate_pin front GCLK] getNet]
 write_db $out_dir/two_gates.odb
+move_pin $buf_clock $buf_trunk
+
+# An ungated clock_control flop behind five delay cells, about 4.5 ns late. On
+# a database without region trees the regions fail as well, so only the
+# ungated flops' own item is looked for.
+set late_flop u_clock_control.enable_front_q\$_DFF_PN1_
+set late_inst [$block findInst $late_flop]
+if {$late_inst eq "NULL"} {
+  error "$late_flop is missing from $source"
+}
+set late_pin [$late_inst findITerm CLK]
+set late_net [$late_pin getNet]
+lassign [$late_inst getLocation] x y
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
+set upstream $late_net
+for {set index 0} {$index < 5} {incr index} {
+  set cell [odb::dbInst_create $block $delay_master late_flop_delay_$index]
+  set net [odb::dbNet_create $block late_flop_delay_net_$index]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $upstream
+  [$cell findITerm X] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set upstream $net
+}
+move_pin $late_pin $upstream
+write_db $out_dir/late_ungated_flop.odb
 
 # REPORTS
 proc run_report {variant} {
@@ -121,10 +150,31 @@ if {$buf_sinks eq "" || $buf_sinks == 0 || [figure $text one_gate_violations] ne
   lappend failures "two_gates: violators ([figure $text one_gate_violations]) are not the buf sinks ($buf_sinks)"
 }
 
+lassign [run_report late_ungated_flop] status text
+set late_max [figure $text clock_control_max_ns]
+if {$status != 1} {
+  lappend failures "late_ungated_flop: exit status $status, expected 1"
+}
+if {![regexp -line {^FAIL ungated clk_core flops insertion [0-9.]+ ns is over 3.5 ns$} $text]} {
+  lappend failures "late_ungated_flop: no insertion failure of the ungated flops in the report"
+}
+if {[figure $text one_gate_violations] ne "0"} {
+  lappend failures "late_ungated_flop: the one-gate rule fails as well"
+}
+set listed 0
+foreach row [split $text "\n"] {
+  if {[lindex $row 0] eq "$late_flop/CLK" && [lindex $row 1] eq "late_flop_delay_4"} {
+    set listed 1
+  }
+}
+if {!$listed} {
+  lappend failures "late_ungated_flop: the late flop is not listed behind its delay cells"
+}
+
 foreach reason $failures {
   puts "FAIL $reason"
 }
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "clock report fails both broken trees on the one-gate rule ($flop_name alone, then $buf_sinks buf sinks)"
+puts "clock report fails the broken trees: the one-gate rule ($flop_name alone, then $buf_sinks buf sinks), and an ungated flop at $late_max ns"

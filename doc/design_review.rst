@@ -2,10 +2,12 @@ maluku-fsi design review
 ========================
 
 The plan was reviewed before design work from the statement of work and the plan
-alone, and again later from the plan alone. Each finding below held for the plan
-as it then stood. The fix is in :doc:`plan` and :doc:`interface`, and the last
-column names the test or run that covers it. Rows R1 to R9 come from the first
-review and S1 to S5 from the second.
+alone, and again later from the plan alone. The changed clock plan of release 1.1
+was reviewed a third time, from the statement of work, the plan and the trial
+databases of runs/r19. Each finding below held for the plan as it then stood. The
+fix is in :doc:`plan` and :doc:`interface`, and the last column names the test or
+run that covers it. Rows R1 to R9 come from the first review, S1 to S5 from the
+second and C1 to C4 from the third.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,52 @@ review and S1 to S5 from the second.
      - The fab-side pointer is left alone. In clk_core the synchronized reset
        opens the trk gate, counts the occupancy and empties the FIFO.
      - ``test=reset_fab``
+   * - C1
+     - With one trunk span the gates' CLK pins see 0.64 to 0.66 ns of slew at
+       ss and 0.39 to 0.41 ns at tt, about twice r18's, and sign-off's 150 ps at
+       tt covers only register clock pins, so no limit was stated for them.
+     - medium
+     - The plan holds the gates' CLK pins to the SDC's 0.75 ns transition limit.
+       The clock report and the trunk report list each gate's CLK slew. The
+       gates' enables keep 9.25 to 9.48 ns of setup at ss and 0.94 to 1.03 ns of
+       hold at ff with that edge (T6).
+     - sign-off's electrical check against the SDC's limit, the gate table of
+       ``make clock-report`` on the final layout
+   * - C2
+     - The plan took the double-width trunk at about 0.12 ohm per um, but
+       extraction gives it about 0.25 ohm per um (r18's ``clk_core_trunk_0``:
+       324.5 ohm over 931 um), because the rules know one width per layer. A
+       wider clock rule would then gain nothing in sign-off's figures.
+     - low
+     - The plan, the trunk stage's comment and runs/r19 give the extracted
+       figure, about 0.08 ns of wire RC over the span. No wider rule is used.
+     - ``make clock-report`` on the routed single span (gate arrivals against
+       the clock stage's estimate)
+   * - C3
+     - Balancing takes the largest sum of cells that fits a branch's room and so
+       prefers many clkbuf_2. The trunk flop branches hold 6 and 7 of the 8
+       cells that the clock stage allows, so a rerun that needs two more cells
+       stops the stage.
+     - low
+     - Open in release 1.1, whose layout is built from these chains. The stage
+       stops with an error and builds no wrong tree. Taking the fewest cells among
+       sums within 0.02 ns of the best is the fix for a later release.
+     - chain lengths in the clock stage's log
+   * - C4
+     - After balancing the latest sinks end 0.024 to 0.039 ns past the target,
+       so "never past the target" did not hold, and the plan's 0.15 ns margin
+       held only after r18's estimate error per region. On raw estimates the
+       margin to 3.5 ns is 0.09 ns. R8 still gave 1 mm trunk stages.
+     - low
+     - The plan states the tolerance and the margin on both bases, R8 names the
+       single span, and these rows were added.
+     - ``make clock-report`` on the final layout, with the route stage's ECO
+       acting only past 3.47 ns
+
+The third review also worked these cases through the plan and found them to
+hold on the T6 clock-stage database: hold between the regions at ff before
+repair (worst 0.052 ns, front to buf), the shift mode (clk_core hold 0.051 ns at
+ff after repair, chains within one region, gates open under ``test_mode``), the
+monitor keep-out (no clock cell within 400 um of it), the 1.2 ns gate limit (0.415
+ns of margin or more), and the trunk's clkbuf_16 (0.418 pF against its 1.017 pF
+limit at ss).

@@ -621,20 +621,161 @@ Clock trunk
 -----------
 
 The trunk runs from the clk_core pin on the west edge, level with the middle write
-channel, east along that channel on double-width met3. A clkbuf_16 stage every
-400 um costs 0.33 to 0.36 ns at ss, so 1.95 mm would take about 1.7 ns. Stages
-about 1 mm apart give about 0.5 ns per mm. The front gate sits at the trunk's start,
-the buf gate in the gap between the SRAM columns, and the lane and trk gates at the
-stack's east end, about 2.0 mm from the pin and about 1.0 ns at ss, inside the
-1.2 ns limit. Each gate's output net then gets its own tree, and the regions are
-balanced by our own delay insertion, since the tree builder does not balance gated
-branches. Every region's farthest sink lies within about 1.6 mm of its gate, which
-gives about 1.0 (trunk) + 0.35 (gate) + 0.8 (branch) + 0.7 (leaf), 2.9 to 3.2 ns.
-We plan 3.2 ns of insertion in every region and 0.4 ns of skew, against limits of
-3.5 and 0.6 ns. clk_adc and clk_fab have local trees, planned at 1.5 ns and 0.2 ns
-against limits of 3.0 and 0.5 ns. After routing, the route stage's ECO times the
-clk_core branches again on the extracted wires and swaps the delay cell of any
-branch that lands late.
+channel, east along that channel on double-width met3. One clkbuf_16 at the pin
+drives all 1.95 mm. A clkbuf_16 costs about 0.27 ns at ss before its load. The
+wire's own RC over the whole span is about 0.08 ns at ss (extraction gives the
+double-width met3 about 0.25 ohm per um, since its rules know one width per
+layer), so every added stage costs more than the wire it saves. Two 1 mm spans took 0.41 and 0.52 ns routed (the second slowed by 0.30 ns
+of input slew), and one span reaches the east gates at about 0.78 ns on placement
+estimates with 0.66 ns of slew. The slower edge costs each gate about 0.11 ns, so
+the single span gains about 0.22 ns at every east region (runs/r19).
+
+The front gate sits at the trunk's start, the buf gate in the gap between the SRAM
+columns, and the lane and trk gates at the stack's east end, about 2.0 mm from the
+pin. Each gate's output net gets its own tree: a stem buffer beside the gate,
+clkbuf_16 roots beside the stem that drive the long hauls, two clkinv_16 levels and
+clkbuf_16 leaves of at most 24 sinks. The flops of clock_control hang on three
+clkbuf_8 buffers on the trunk, west, in the gap and east.
+
+The gates' CLK pins see about 0.6 ns of slew at ss. They are no register clock
+pins, so sign-off's 150 ps at tt does not apply to them, and they are held to the
+SDC's 0.75 ns transition limit. The sdlclkp_4's setup and hold tables are
+characterized at that slew, and its enables have over 9 ns of setup margin at ss
+and 0.94 ns of hold margin at ff.
+
+Branches are balanced by our own delay chains ahead of the roots, since the tree
+builder does not balance gated branches. The target is the latest sink of the
+branches without a chain, the least insertion that the trees allow. Every other
+branch takes the sum of delay cells that best fills its room below the target
+without passing it, and comes out again only when it ends more than 0.03 ns past
+the target. No chain then makes a region much later than its slowest tree. In T6
+the latest sinks ended 0.024 to 0.039 ns past the target, from that tolerance and
+the legalization after balancing. The trunk flops are balanced the same way. We
+plan at most 3.35 ns at the latest sink once each region's estimate error of r18 is
+taken off (0.15 ns under the limit), which is 3.41 ns or less on placement
+estimates, and 0.5 ns of skew across the regions, against limits of 3.5 and 0.6
+ns. The route stage's ECO
+swaps a chain cell only in a region that ends past 3.47 ns after routing.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Each row follows a region's latest sink from the port, at ss with the 5% late
+derate (``scripts/clock_budget.tcl``). A cell's step runs from its input to the
+next cell's input and includes the wire it drives. The r18 figures are the final
+layout's, with the clock report's extraction. The planned figures are the clock
+stage of trial T6 on placement estimates, and the last column adds the region's
+error between r18's clock-stage estimate and its routed figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - trunk
+     - gate
+     - stem
+     - chain
+     - root and haul
+     - mid and tap
+     - leaf
+     - latest (ns)
+     - corrected (ns)
+   * - front, r18
+     - 0.455
+     - 0.403
+     - 0.246
+     - 0.903
+     - 0.553
+     - 0.634
+     - 0.298
+     - 3.492
+     - 
+   * - front, planned
+     - 0.681
+     - 0.528
+     - 0.263
+     - 0.538
+     - 0.509
+     - 0.578
+     - 0.297
+     - 3.395
+     - 3.282
+   * - buf, r18
+     - 1.014
+     - 0.408
+     - 0.242
+     - 0.218
+     - 0.503
+     - 0.832
+     - 0.335
+     - 3.553
+     - 
+   * - buf, planned
+     - 0.764
+     - 0.535
+     - 0.236
+     - 0.218
+     - 0.569
+     - 0.708
+     - 0.325
+     - 3.355
+     - 3.328
+   * - lane, r18
+     - 1.030
+     - 0.405
+     - 0.250
+     - 0.401
+     - 0.543
+     - 0.510
+     - 0.309
+     - 3.447
+     - 
+   * - lane, planned
+     - 0.778
+     - 0.537
+     - 0.254
+     - 0.401
+     - 0.567
+     - 0.542
+     - 0.315
+     - 3.394
+     - 3.224
+   * - trk, r18
+     - 1.030
+     - 0.406
+     - 0.306
+     - 0.265
+     - 0.522
+     - 0.691
+     - 0.321
+     - 3.542
+     - 
+   * - trk, planned
+     - 0.778
+     - 0.541
+     - 0.321
+     - 0.261
+     - 0.522
+     - 0.670
+     - 0.318
+     - 3.410
+     - 3.280
+
+What each change must gain follows from r18's rows:
+
+- buf and trk were 0.053 and 0.042 ns over, and 3.35 ns asks 0.20 ns of both. Their
+  chains (0.22 and 0.27 ns) held the latest sinks only because each chain took the
+  nearest cell; without them the slowest trees end at 3.335 and 3.464 ns routed.
+  Filling below the target removes that excess, and the single span's 0.22 ns
+  brings trk's slowest tree under 3.35 ns.
+- The front gate is now 0.23 ns later, which front can afford: its slowest tree
+  ended at 2.77 ns routed and its latest sink is set by a chain.
+- The trunk flops were balanced to 3.42 to 3.49 ns, and seven of them were pushed
+  to 3.710 ns by a repeater. They now take the same chains as the regions, behind
+  clkbuf_8 buffers that meet the clock slew limit of the global route stage.
+
+clk_adc and clk_fab have local trees, planned at 1.5 ns and 0.2 ns against limits
+of 3.0 and 0.5 ns.
 
 Timing budget
 -------------

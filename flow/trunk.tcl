@@ -125,7 +125,7 @@ set east_flops [lsort -command $by_name $east_flops]
 # The trunk runs from the pin to just past the stack's east end, where the lane
 # and trk gates sit. It is cut into spans of about the stage pitch, and each
 # span starts with a stage. A clkbuf_16 costs about 0.27 ns at ss before its
-# load, and the double-width met3 adds little resistance, so one stage at the
+# load and the wire's RC over the whole span about 0.08 ns, so one stage at the
 # pin drives all 1.95 mm. On placement estimates at ss that reached the east
 # gates at 0.78 ns with 0.66 ns of slew, against 1.12 ns and 0.34 ns with two
 # 1 mm spans; the slower edge costs each gate about 0.1 ns (runs/r19).

@@ -165,6 +165,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 220 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.45 to 3.55 ns, 0.517 ns across
+   * - :doc:`r19_clock_trials`
+     - 676f6fd (trial scripts before commit)
+     - clock stage from r18's placement, three trials of trunk span and balancing
+     - +0.620 (clock stage)
+     - 0
+     - +0.051 (clock stage)
+     - not routed
+     - not routed
+     - estimates: regions 3.36 to 3.41 ns, 0.520 ns across with one trunk span (T6), against 3.58 to 3.67 ns for r18's scripts
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

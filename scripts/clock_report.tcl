@@ -370,7 +370,7 @@ foreach clock $clocks {
 # CLK_CORE GATES
 line
 line "CLK_CORE GATES"
-line [format "%-34s %-34s %8s %8s %9s" gate "driven by" "CLK ns" "limit ns" "margin ns"]
+line [format "%-34s %-34s %8s %8s %9s %8s" gate "driven by" "CLK ns" "limit ns" "margin ns" "slew ns"]
 foreach region $regions {
   set gate u_clock_control.u_cg_$region.u_cell
   set inst [$block findInst $gate]
@@ -384,12 +384,16 @@ foreach region $regions {
   if {$value eq ""} {
     stop "no clock arrival at $gate/CLK"
   }
-  line [format "%-34s %-34s %8.3f %8.1f %9.3f" $gate [driver_of [[$inst findITerm CLK] getNet]] $value $gate_limit [expr {$gate_limit - $value}]]
+  set slew [get_property [sta::find_pin $gate/CLK] slew_max_rise]
+  line [format "%-34s %-34s %8.3f %8.1f %9.3f %8.3f" $gate [driver_of [[$inst findITerm CLK] getNet]] $value $gate_limit [expr {$gate_limit - $value}] $slew]
   figure gate_${region}_insertion_ns [format %.3f $value]
+  figure gate_${region}_slew_ns [format %.3f $slew]
   if {$value > $gate_limit} {
     fail [format "u_cg_$region CLK insertion %.3f ns is over %.1f ns" $value $gate_limit]
   }
 }
+
+line "The gates' CLK pins are held to the SDC's 0.75 ns transition limit, not to the 150 ps at tt of register clock pins."
 
 # CLK_CORE REGIONS
 set region_sinks {}

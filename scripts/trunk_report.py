@@ -77,12 +77,15 @@ lines = [
     "     - CLK at ss (ns)",
     "     - CLK at ff (ns)",
     "     - limit (ns)",
+    "     - CLK slew at ss (ns)",
 ]
 for region in REGIONS:
     lines += [f"   * - u_cg_{region}",
               f"     - {need(clock, f'gate_{region}_insertion_ns', CLOCK_REPORT)}",
               f"     - {need(fast, f'gate_{region}_insertion_ns', CLOCK_REPORT_FF)}",
-              "     - 1.2"]
+              "     - 1.2",
+              f"     - {need(clock, f'gate_{region}_slew_ns', CLOCK_REPORT)}"]
+lines += ["", "The gates' CLK slew is held to the SDC's 0.75 ns transition limit."]
 
 lines += [
     "",

@@ -86,8 +86,11 @@ proc route_changes {step} {
 
 # ANTENNAS
 # The SRAM LEF copy carries gate areas on its inputs, so nets into the SRAMs
-# are repaired as well.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+# are repaired as well. One round only: on the r20 layout the second round's
+# reroute stopped the router (GRT-0183, heap underflow in the 3D maze, a known
+# fault of this router version after diode insertion). The antenna rounds after
+# detailed routing repair what the first round leaves.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 tee -file $out_dir/antenna_global.txt {check_antennas}

@@ -143,15 +143,29 @@ proc wire_graph {net} {
   }
 
   # Patches at pin access points join wire ends that do not meet, so points
-  # within 2 um of each other are joined as well.
+  # within 2 um of each other are joined as well. So are points on one pin of
+  # the net: the router may reach a pin from two sides and let the pin's own
+  # metal join them, as it did through an antenna diode in r20.
   set points [dict keys $nodes]
   set reach 2000
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
+  }
   for {set i 0} {$i < [llength $points]} {incr i} {
     lassign [lindex $points $i] x y
     for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
       lassign [lindex $points $j] u v
       set length [expr {abs($x - $u) + abs($y - $v)}]
-      if {$length <= $reach} {
+      set joined [expr {$length <= $reach}]
+      foreach box $pin_boxes {
+        lassign $box x0 y0 x1 y1
+        if {!$joined && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && $u >= $x0 && $u <= $x1 && $v >= $y0 && $v <= $y1} {
+          set joined 1
+        }
+      }
+      if {$joined} {
         dict lappend edges [lindex $points $i] [list [lindex $points $j] $length]
         dict lappend edges [lindex $points $j] [list [lindex $points $i] $length]
       }

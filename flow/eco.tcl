@@ -30,9 +30,14 @@ report_routed $out_dir/eco_before.txt
 # NETS TO MEND
 # A signal net over its slew limit at ss, and a clock leaf net with a sink over
 # the clock pin limit at tt. The SRAM address and mask pins are held to the
-# flow's own 0.10 ns.
+# flow's own 0.10 ns. Signal nets are mended from 0.70 ns, under the SDC's 0.75
+# ns, because sign-off's extraction read 0.763 ns on a history SRAM data net
+# that the flow's own read at 0.730 ns (r20).
 set signal_nets [dict create]
-foreach pin [dict keys [slew_violators $slow_corner]] {
+set_max_transition 0.70 [current_design]
+set eco_violators [slew_violators $slow_corner]
+set_max_transition 0.75 [current_design]
+foreach pin [dict keys $eco_violators] {
   set net [get_nets -of_objects [get_pins $pin]]
   set name [get_full_name $net]
   set db_net [$block findNet $name]

@@ -80,17 +80,21 @@ second and C1 to C4 from the third.
        the east gates takes 1.7 ns, and the lane and trk regions reach about
        3.6 ns of insertion.
      - high
-     - Trunk stages about 1 mm apart on double-width met3, history SRAMs moved to
-       the middle of the east edge, every sink within 1.6 mm of its gate, 3.2 ns
-       planned.
+     - History SRAMs moved to the middle of the east edge and every sink within
+       1.6 mm of its gate. The trunk first had stages about 1 mm apart on
+       double-width met3, and since release 1.1 has one clkbuf_16 span, with
+       chains that fill each branch's room below its slowest tree (runs/r19).
+       3.35 ns planned.
      - trunk timed alone at ss before the leaf trees (``make trunk``, run r04:
        1.116 ns at the east gates), then ``make clock-report`` in ``make signoff``.
        On the final layout of r18 (commit fd44629, equal to r17, release 1.0) the gates meet 1.2 ns (0.455 to
-       1.030 ns), the regions end at 3.447 to 3.553 ns and span 0.517 ns. front
-       and lane meet 3.5 ns and the skew across the regions meets 0.6 ns; buf and
-       trk miss 3.5 ns by 0.053 and 0.042 ns, which is open. The stage breakdown
-       and three region-tree trials are in r16 (r11 with the tree builder: 4.67
-       to 5.23 ns and 1.80 ns)
+       1.030 ns), the regions end at 3.447 to 3.553 ns and span 0.517 ns, and buf
+       and trk miss 3.5 ns by 0.053 and 0.042 ns. The stage breakdown and three
+       region-tree trials are in r16 (r11 with the tree builder: 4.67 to 5.23 ns
+       and 1.80 ns), and the trials of the single span in r19. On the final
+       layout of r20 (commit 305270e) the gates take 0.597 to 0.716 ns, every
+       region ends at 3.299 to 3.338 ns, the ungated flops at 3.206 ns at most,
+       and the regions span 0.519 ns
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.

@@ -662,10 +662,10 @@ Insertion budget
 
 Each row follows a region's latest sink from the port, at ss with the 5% late
 derate (``scripts/clock_budget.tcl``). A cell's step runs from its input to the
-next cell's input and includes the wire it drives. The r18 figures are the final
-layout's, with the clock report's extraction. The planned figures are the clock
-stage of trial T6 on placement estimates, and the last column adds the region's
-error between r18's clock-stage estimate and its routed figure.
+next cell's input and includes the wire it drives. The r18 and r20 figures are the
+final layouts', with the clock report's extraction. The planned figures are the
+clock stage of trial T6 on placement estimates, and the last column adds the
+region's error between r18's clock-stage estimate and its routed figure.
 
 .. list-table::
    :header-rows: 1
@@ -700,6 +700,16 @@ error between r18's clock-stage estimate and its routed figure.
      - 0.297
      - 3.395
      - 3.282
+   * - front, r20
+     - 0.597
+     - 0.497
+     - 0.259
+     - 0.535
+     - 0.523
+     - 0.628
+     - 0.299
+     - 3.338
+     - 
    * - buf, r18
      - 1.014
      - 0.408
@@ -720,6 +730,16 @@ error between r18's clock-stage estimate and its routed figure.
      - 0.325
      - 3.355
      - 3.328
+   * - buf, r20
+     - 0.702
+     - 0.513
+     - 0.236
+     - 0.217
+     - 0.508
+     - 0.819
+     - 0.337
+     - 3.332
+     - 
    * - lane, r18
      - 1.030
      - 0.405
@@ -740,6 +760,16 @@ error between r18's clock-stage estimate and its routed figure.
      - 0.315
      - 3.394
      - 3.224
+   * - lane, r20
+     - 0.716
+     - 0.516
+     - 0.257
+     - 0.443
+     - 0.459
+     - 0.584
+     - 0.324
+     - 3.299
+     - 
    * - trk, r18
      - 1.030
      - 0.406
@@ -760,6 +790,16 @@ error between r18's clock-stage estimate and its routed figure.
      - 0.318
      - 3.410
      - 3.280
+   * - trk, r20
+     - 0.716
+     - 0.521
+     - 0.323
+     - 0.256
+     - 0.528
+     - 0.704
+     - 0.287
+     - 3.333
+     - 
 
 What each change must gain follows from r18's rows:
 

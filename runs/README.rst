@@ -174,6 +174,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - not routed
      - not routed
      - estimates: regions 3.36 to 3.41 ns, 0.520 ns across with one trunk span (T6), against 3.58 to 3.67 ns for r18's scripts
+   * - :doc:`r20_build`
+     - 305270e (route stage stopped at 676f6fd and f781bd0)
+     - release 1.1 layout, ``make signoff`` in a clean clone from r18's placement: SIGNOFF FAIL (electrical, rebuilt, record); clock report passes
+     - +0.474 extracted (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - 219 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.30 to 3.34 ns, 0.519 ns across, ungated flops up to 3.206 ns
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -11,37 +11,33 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-`make signoff` from a clean clone of commit fd44629, in one invocation and in a
-folder beside the lock, ended in SIGNOFF PASS with 31 checks passed, the lock,
-the committed views (rebuilt) and the outline goal among them (runs/r18,
-[runs/r18_signoff_summary.txt](runs/r18_signoff_summary.txt)). Every own check
-passed but the clock report. `signoff run --release` on the same results also
-ended in SIGNOFF PASS with 31 checks passed
-([runs/r18_release_summary.txt](runs/r18_release_summary.txt)). r18 repeated the release run r17 byte for byte,
-from the floorplan database to the final layout and the views, since nothing
-that the flow reads changed between them.
+Release 1.0 is commit 627aaf0, whose `make signoff` run is r17. It missed one
+target, the clock report's 3.5 ns of clk_core insertion, in the buf and trk
+regions (3.553 and 3.542 ns). r18 repeated it byte for byte from a clean clone of
+fd44629 and ended in SIGNOFF PASS with 31 checks, and `signoff run --release` on
+its results passed as well ([runs/r18_release_summary.txt](runs/r18_release_summary.txt)).
 
-Release 1.0 is commit 627aaf0, tagged `v1.0`, whose `make signoff` run is r17.
-That run failed rebuilt, because the committed views were still r15's, and
-record, because the count of endpoints under exceptions moved from 8,156 to
-8,292. Commit ef5725e then committed the views that r17 built and cb03fe3 the
-moved figure, and `signoff run --release` on the r17 results at cb03fe3 ended in
-SIGNOFF PASS with 31 checks passed
-([runs/r17_release2_summary.txt](runs/r17_release2_summary.txt)). r18 is the
-same layout and views at a commit that holds them.
+Release 1.1 closes that target at its cause and is being built. Balancing had
+put a delay cell on the latest branch of every region, and the trunk's two
+stages cost 1.03 ns to the east gates. One clkbuf_16 span now drives the whole
+trunk, and each branch's chain fills its room below the slowest tree without
+passing it (runs/r19, [doc/plan.rst](doc/plan.rst), section "Insertion budget").
+On the final layout of r20 (commit 305270e) the clock report passes: every
+clk_core sink, the ungated clock_control flops included, ends at or below 3.338
+ns, 0.162 ns inside the limit, with 0.519 ns across the regions and the gates at
+0.597 to 0.716 ns ([runs/r20_trunk_report.rst](runs/r20_trunk_report.rst)).
+Sign-off on r20 failed electrical on one net (0.763 ns against 0.75 ns at two
+history SRAM data pins), rebuilt and record
+([runs/r20_signoff_summary.txt](runs/r20_signoff_summary.txt)). The route
+stage's ECO now mends signal nets from 0.70 ns, and r21 runs the route stage
+again at 1e2d599. The views of that layout are then committed, and release 1.1
+is the commit whose `make signoff` from a clean clone passes.
 
-The project's own clock report misses its region insertion limit in two regions
-(buf 3.553 and trk 3.542 ns against 3.5 ns), which stays open in
-[signoff/pending](signoff/pending) with its cause. Three structural changes to
-the region trees did not bring any region below 3.54 ns on placement estimates
-(runs/r16). Every other target is met. The trunk report of the closing run is
-[runs/r18_trunk_report.rst](runs/r18_trunk_report.rst), and the hand-off views
-are described in [doc/integration.rst](doc/integration.rst). The picture is the
-r18 layout with its signal wires (`scripts/layout_picture.tcl`), equal to
-r17's.
+The picture is the r20 layout with its signal wires (`scripts/layout_picture.tcl`).
 
-Every figure in the table is from r18 at commit fd44629, and equals r17's at
-627aaf0; [runs/README.rst](runs/README.rst) lists every run.
+The table holds release 1.0's figures, from r18 at commit fd44629 (equal to r17's
+at 627aaf0), and the clock rows of r20 below them;
+[runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -67,6 +63,9 @@ Every figure in the table is from r18 at commit fd44629, and equals r17's at
 | slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r18 |
 | DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r18 |
 | hand-off views equal to the committed ones | LEF equal, Liberty within 1% | rebuilt passes 4 of 4: the LEF and the three Liberty files that r18 built equal the committed ones byte for byte | r18 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.597 / 0.702 / 0.716 / 0.716 ns (front, buf, lane, trk), extracted | r20 |
+| clk_core insertion, latest sink (ss) | 3.5 ns | 3.338 / 3.332 / 3.299 / 3.333 ns (front, buf, lane, trk), ungated flops 3.206 ns, extracted | r20 |
+| skew across the four regions (ss) | 0.6 ns | 0.519 ns, extracted | r20 |
 
 ## RTL freeze
 
@@ -125,8 +124,10 @@ four-state simulation, the idle-power ratio, the trunk report
 (`scripts/trunk_report.py`), the views' generators and the failing case of each.
 It writes `build/signoff_run.txt`.
 
-It last ran in runs/r18, from a clean clone of commit fd44629 in one invocation,
-in a folder beside the lock so that the lock was compared. Synthesis to GDS took
+It last ran whole in runs/r18, from a clean clone of commit fd44629 in one
+invocation, in a folder beside the lock so that the lock was compared. r20 ran
+it in a clean clone from r18's placement databases, with the route stage run
+again after each of two fixes (runs/r20). Synthesis to GDS took
 190 minutes on eight threads (routing on twelve), the views 6 minutes, and the
 sign-off command and the own checks 33 minutes side by side, 3.8 hours
 in all on 15 cores. Its log is [runs/r18_signoff_run.txt](runs/r18_signoff_run.txt).

@@ -183,6 +183,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 219 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.30 to 3.34 ns, 0.519 ns across, ungated flops up to 3.206 ns
+   * - :doc:`r21_route_again`
+     - 1e2d599
+     - route and final stages again from r20's global routes with the ECO's 0.70 ns slew target; views committed
+     - sign-off not recorded
+     - 
+     - 
+     - 219 before repair
+     - not recorded
+     - regions 3.30 to 3.34 ns, 0.519 ns across (own clock report)
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -29,11 +29,12 @@ ns, 0.162 ns inside the limit, with 0.519 ns across the regions and the gates at
 Sign-off on r20 failed electrical on one net (0.763 ns against 0.75 ns at two
 history SRAM data pins), rebuilt and record
 ([runs/r20_signoff_summary.txt](runs/r20_signoff_summary.txt)). The route
-stage's ECO now mends signal nets from 0.70 ns, and r21 runs the route stage
-again at 1e2d599. The views of that layout are then committed, and release 1.1
-is the commit whose `make signoff` from a clean clone passes.
+stage's ECO now mends signal nets from 0.70 ns, and r21 ran the route stage
+again at 1e2d599, which mended that net and kept every clock figure (runs/r21).
+r21's views are committed. Release 1.1 will be the commit whose `make signoff`
+from a clean clone passes.
 
-The picture is the r20 layout with its signal wires (`scripts/layout_picture.tcl`).
+The picture is the r21 layout with its signal wires (`scripts/layout_picture.tcl`).
 
 The table holds release 1.0's figures, from r18 at commit fd44629 (equal to r17's
 at 627aaf0), and the clock rows of r20 below them;

@@ -3,9 +3,9 @@ r21: route stage again with the ECO's slew margin
 
 r21 is ``make signoff`` in the clone of r20, pulled to 1e2d599, where the route
 stage's ECO mends signal nets from 0.70 ns at ss. Only the route and final
-stages ran again, from r20's global route database. Every step up to the ECO
-repeated r20's log line for line (antenna rounds, repair, the ECO's branch
-timing). The ECO then took net20986, which r20's sign-off had found at 0.763 ns,
+stages ran again, from r20's global route database. Up to the ECO its log reached
+the same points at the same lines as r20's (the antenna rounds, the repair's 13
+cells and the ECO's branch timing). The ECO then took net20986, which r20's sign-off had found at 0.763 ns,
 as its eighth net::
 
     ECO: 8 signal nets and 0 clock leaf nets to mend

@@ -19,10 +19,21 @@ the same figures as r20 (latest sink 3.338 ns, 0.519 ns across the regions),
 and passes. The views of this layout are committed for the closing run, and
 runs/layout.png is this layout.
 
+Sign-off
+--------
+
+``signoff run --record -j 6`` on r21's results, in the clone at 76130c1 with r21's
+views, passed 29 checks, rebuilt among them, and wrote runs/signoff.csv
+(:doc:`r21_record_summary`). Its only failure was the pending row for r20's
+electrical miss, under which nothing failed any more, so the row was removed.
+Setup is +0.466 ns and hold +0.046 ns. The sign-off run of ``make signoff`` at
+1e2d599, beside it, failed rebuilt and record as expected (r20's views and
+figures), and its routing check stopped when the router was killed (exit -9)
+while the two sign-off runs and the own checks shared the machine. Every own
+check of r21 passed.
+
 Not done
 --------
 
-The sign-off run and the own checks of r21 were still running when this record
-was written, so its electrical, record and other results are not recorded here.
-The endpoint count under exceptions moved by 2.6% in r20, so the figures must be
-recorded again with ``--record`` before the closing run.
+The closing ``make signoff`` from a clean clone of a commit that holds r21's
+views and the new record has not run.

@@ -94,7 +94,8 @@ second and C1 to C4 from the third.
        and 1.80 ns), and the trials of the single span in r19. On the final
        layout of r20 (commit 305270e) the gates take 0.597 to 0.716 ns, every
        region ends at 3.299 to 3.338 ns, the ungated flops at 3.206 ns at most,
-       and the regions span 0.519 ns
+       and the regions span 0.519 ns. r22 (commit 5683268, release 1.1), from a
+       clean clone, gives the same figures and its clock report passes
    * - R9
      - The SRAM Liberty's 0.04 ns limit on addr0, wmask0 and addr1 is met by no
        routed cell at ss, so 220 pins fail the electrical check.
@@ -108,7 +109,8 @@ second and C1 to C4 from the third.
        the 220 pins to the SDC's 0.75 ns and passes them, and the route stage
        measures them on the final routes against the flow's 0.10 ns
        (``build/flow/route/sram_pins.txt``). r18 (equal to r17, release 1.0): 0 pins over, worst
-       0.087 ns (r12 before the route stage's ECO: 4 over, up to 0.241 ns)
+       0.087 ns (r12 before the route stage's ECO: 4 over, up to 0.241 ns).
+       r22 (release 1.1): 0 pins over, worst 0.087 ns
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

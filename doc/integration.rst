@@ -46,7 +46,9 @@ The block's clocks are propagated inside it, from each clock pin to the clock
 pins of its flops and SRAMs. The top balances its own clock tree against these
 arrivals. They are rising-edge late arrivals with extracted parasitics, from
 ``make clock-report`` at ss and ``make clock-report-ff`` at ff on the final
-layout of r17 (release 1.0).
+layout of r22 (release 1.1). They include the SDC's 5% late derate. Without it
+the latest clk_core sink at ss arrives at 3.179 ns, against 3.338 ns with it
+(``clk_core_insertion_underated_ns`` of the clock report).
 
 .. list-table::
    :header-rows: 1
@@ -57,39 +59,39 @@ layout of r17 (release 1.0).
      - earliest at ff (ns)
      - latest at ff (ns)
    * - clk_core, front region (2,171)
-     - 3.067
-     - 3.492
-     - 1.129
-     - 1.330
+     - 2.829
+     - 3.338
+     - 1.041
+     - 1.225
    * - clk_core, buf region (437)
-     - 3.037
-     - 3.553
-     - 1.138
-     - 1.343
+     - 2.819
+     - 3.332
+     - 1.042
+     - 1.249
    * - clk_core, lane region (2,416)
-     - 3.118
-     - 3.447
-     - 1.180
-     - 1.301
+     - 2.924
+     - 3.299
+     - 1.093
+     - 1.237
    * - clk_core, trk region (2,867)
-     - 3.227
-     - 3.542
-     - 1.222
-     - 1.342
-   * - clk_core, ungated clock_control flops (21)
-     - 3.343
-     - 3.710
+     - 2.976
+     - 3.333
+     - 1.117
      - 1.248
-     - 1.365
+   * - clk_core, ungated clock_control flops (21)
+     - 3.113
+     - 3.206
+     - 1.114
+     - 1.155
    * - clk_adc (836)
-     - 2.197
-     - 2.382
-     - 0.795
+     - 2.207
+     - 2.388
+     - 0.797
      - 0.872
    * - clk_fab (165)
-     - 1.437
-     - 1.484
-     - 0.550
+     - 1.435
+     - 1.481
+     - 0.549
      - 0.567
 
 The AHB-Lite, result and scan budgets below count from the mean register clock
@@ -123,7 +125,7 @@ each chain shifts on one clock. Shift runs at 25 MHz (40 ns on each clock) with
 ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers, so a shift reaches every flop. The 21 flops
 of ``clock_control`` on the ungated clk_core trunk are on no chain. The chains
-below are those of the scan stage of r17 (``build/flow/scan/scan_report.txt``).
+below are those of the scan stage of r22 (``build/flow/scan/scan_report.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -180,15 +182,15 @@ block by continuing its own met5 straps onto the block's at both edges. Sign-off
 takes the block as fed at both ends of every eighth strap of each rail (about
 218 um apart), which is the pitch of the top's grid that we plan for. The static IR-drop limit of 3% per rail
 is shared between the block and the top, since their drops add. The block's own
-static drop at ss, with each SRAM at 6 mW, is 0.694% (11.1 mV) in r17, so the top
+static drop at ss, with each SRAM at 6 mW, is 0.694% (11.1 mV) in r22, so the top
 may drop up to 2.3% (about 36 mV) at the block's edges.
 
-Sign-off's power analysis of the workload run at ss gives 126.5 mW in all (r17),
+Sign-off's power analysis of the workload run at ss gives 126.5 mW in all (r22),
 with the SRAMs at the 6 mW that the specification's limits give them, since the
 SRAM's Liberty view carries no power. On the final netlist with parasitics
 extracted at ss, ``make idle-power`` gives 53.2 mW of standard-cell power in the
 workload's full-load window and 1.36 mW in its idle window (``RUN`` clear with
-the ADC streaming), a ratio of 2.55% (r17). Both SRAM figures are estimates.
+the ADC streaming), a ratio of 2.56% (r22). Both SRAM figures are estimates.
 
 Views
 -----
@@ -219,7 +221,7 @@ built.
      - the constraints of each mode, written back after reading the mode's SDC
        on the final layout with all three corners
 
-On the final layout of r17 the abstract has the block's 273 ports. VPWR and VGND
+On the final layout of r22 the abstract has the block's 273 ports. VPWR and VGND
 are its only supply pins and are drawn as the layout's met5 straps.
 The obstructions are the layout's shapes widened by ten track pitches and
 merged, so met5 is one obstruction over the straps. The floorplan's met1 to met3

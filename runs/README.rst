@@ -186,12 +186,21 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
    * - :doc:`r21_route_again`
      - 1e2d599
      - route and final stages again from r20's global routes with the ECO's 0.70 ns slew target; views committed
-     - sign-off not recorded
-     - 
-     - 
+     - +0.466 extracted (``--record`` run at 76130c1)
+     - 0
+     - +0.046 (``--record`` run)
      - 219 before repair
-     - not recorded
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets (``--record`` run)
      - regions 3.30 to 3.34 ns, 0.519 ns across (own clock report)
+   * - :doc:`r22_closing`
+     - 5683268
+     - release 1.1: ``make signoff`` from a clean clone in one invocation from an empty build folder: SIGNOFF PASS, every own check passing; ``--release``: SIGNOFF PASS; views and picture equal to r21's
+     - +0.466 extracted (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - 219 before repair
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.30 to 3.34 ns, 0.519 ns across, ungated flops up to 3.206 ns; latest sink 3.338 ns, 0.162 ns inside 3.5 ns
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

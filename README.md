@@ -11,62 +11,64 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
+Release 1.1 is commit 5683268, whose `make signoff` run is r22: from a clean
+clone, in one invocation from an empty build folder, it ended in SIGNOFF PASS
+with 31 checks and every own check passing, and `signoff run --release` on its
+results ended in SIGNOFF PASS with 31 checks as well ([runs/r22_closing.rst](runs/r22_closing.rst),
+[runs/r22_release_summary.txt](runs/r22_release_summary.txt)). Every target of
+the specification is met. The clock report passes: every clk_core sink, the 21
+ungated clock_control flops included, ends at or below 3.338 ns at ss, 0.162 ns
+inside the 3.5 ns limit (3.179 ns without the SDC's 5% late derate), with 0.519
+ns across the regions and the gates at 0.597 to 0.716 ns
+([runs/r22_trunk_report.rst](runs/r22_trunk_report.rst)). signoff/pending is
+empty.
+
+Release 1.1 closed release 1.0's one missed target at its cause. Balancing had
+put a delay cell on the latest branch of every region, and the trunk's two
+stages cost 1.03 ns to the east gates. One clkbuf_16 span now drives the whole
+trunk, and each branch's chain fills its room below the slowest tree without
+passing it (runs/r19, [doc/plan.rst](doc/plan.rst), section "Insertion budget").
+The route stage's ECO mends signal nets from 0.70 ns (runs/r20, runs/r21). The
+RTL is the same as release 1.0's.
+
 Release 1.0 is commit 627aaf0, whose `make signoff` run is r17. It missed one
 target, the clock report's 3.5 ns of clk_core insertion, in the buf and trk
 regions (3.553 and 3.542 ns). r18 repeated it byte for byte from a clean clone of
 fd44629 and ended in SIGNOFF PASS with 31 checks, and `signoff run --release` on
 its results passed as well ([runs/r18_release_summary.txt](runs/r18_release_summary.txt)).
 
-Release 1.1 closes that target at its cause and is being built. Balancing had
-put a delay cell on the latest branch of every region, and the trunk's two
-stages cost 1.03 ns to the east gates. One clkbuf_16 span now drives the whole
-trunk, and each branch's chain fills its room below the slowest tree without
-passing it (runs/r19, [doc/plan.rst](doc/plan.rst), section "Insertion budget").
-On the final layout of r20 (commit 305270e) the clock report passes: every
-clk_core sink, the ungated clock_control flops included, ends at or below 3.338
-ns, 0.162 ns inside the limit, with 0.519 ns across the regions and the gates at
-0.597 to 0.716 ns ([runs/r20_trunk_report.rst](runs/r20_trunk_report.rst)).
-Sign-off on r20 failed electrical on one net (0.763 ns against 0.75 ns at two
-history SRAM data pins), rebuilt and record
-([runs/r20_signoff_summary.txt](runs/r20_signoff_summary.txt)). The route
-stage's ECO now mends signal nets from 0.70 ns, and r21 ran the route stage
-again at 1e2d599, which mended that net and kept every clock figure (runs/r21).
-r21's views are committed. Release 1.1 will be the commit whose `make signoff`
-from a clean clone passes.
+The picture is the final layout of r22 with its signal wires
+(`scripts/layout_picture.tcl`); it is equal byte for byte to r21's.
 
-The picture is the r21 layout with its signal wires (`scripts/layout_picture.tcl`).
-
-The table holds release 1.0's figures, from r18 at commit fd44629 (equal to r17's
-at 627aaf0), and the clock rows of r20 below them;
-[runs/README.rst](runs/README.rst) lists every run.
+The table holds release 1.1's figures, from r22 at commit 5683268 and the
+release run on its results; [runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r18 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r18 |
-| coverage of lines and branches | 90% | 99.5% / 98.9% | r18 |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 28 / 20 with the region clock bench, 26 / 19 by the main bench | r18 |
-| four-state simulation, control outputs unknown after reset | 0 | 0 | r18 |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r18 |
-| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over, worst 0.087 ns on the final routes (`build/flow/route/sram_pins.txt`) | r18 |
-| die area (frozen outline) | 7.900 to 7.930 mm2 | 7.915 mm2 | r18 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.59% on the final layout, fill left out | r18 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.455 / 1.014 / 1.030 / 1.030 ns (front, buf, lane, trk), extracted | r18 |
-| region insertion, latest sink (ss) | 3.5 ns | 3.492 / 3.553 / 3.447 / 3.542 ns (front, buf, lane, trk), extracted; buf and trk over, open | r18 |
-| skew across the four regions (ss) | 0.6 ns | 0.517 ns, extracted | r18 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.382 / 0.185 and 1.484 / 0.047 ns, extracted | r18 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.461 ns, hold +0.082 ns (worst over corners and modes, extracted) | r18 |
-| idle standard-cell power ratio | 15% | 2.55% on the final netlist, extracted at ss | r18 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.694% (11.1 mV), 126.5 mW in all | r18 |
-| router violations, opens, shorts | 0 | 0 | r18 |
-| antennas (sign-off's check) | 0 nets | 0 | r18 |
-| clock pin slew at tt | 150 ps | 128.7 ps worst (clocks check passes) | r18 |
-| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r18 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r18 |
-| hand-off views equal to the committed ones | LEF equal, Liberty within 1% | rebuilt passes 4 of 4: the LEF and the three Liberty files that r18 built equal the committed ones byte for byte | r18 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.597 / 0.702 / 0.716 / 0.716 ns (front, buf, lane, trk), extracted | r20 |
-| clk_core insertion, latest sink (ss) | 3.5 ns | 3.338 / 3.332 / 3.299 / 3.333 ns (front, buf, lane, trk), ungated flops 3.206 ns, extracted | r20 |
-| skew across the four regions (ss) | 0.6 ns | 0.519 ns, extracted | r20 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r22 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r22 |
+| coverage of lines and branches | 90% | 99.5% / 98.9% by the main bench alone | r22 release run |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 28 / 20 with the region clock bench; 26 / 19 by the main bench alone | r22, r22 release run |
+| four-state simulation, control outputs unknown after reset | 0 | 0 | r22 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r22 |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over, worst 0.087 ns on the final routes (`build/flow/route/sram_pins.txt`) | r22 |
+| die area (frozen outline) | 7.900 to 7.930 mm2 | 7.915 mm2 | r22 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.58% on the final layout, fill left out | r22 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.597 / 0.702 / 0.716 / 0.716 ns (front, buf, lane, trk), extracted | r22 |
+| clk_core insertion, latest sink (ss) | 3.5 ns | 3.338 / 3.332 / 3.299 / 3.333 ns (front, buf, lane, trk), ungated flops 3.206 ns, extracted; 0.162 ns margin | r22 |
+| skew across the four regions (ss) | 0.6 ns | 0.519 ns, extracted | r22 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.388 / 0.181 and 1.481 / 0.047 ns, extracted | r22 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.466 ns, hold +0.046 ns (worst over corners and modes, extracted) | r22 |
+| idle standard-cell power ratio | 15% | 2.56% on the final netlist, extracted at ss | r22 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.694% (11.1 mV), 126.5 mW in all | r22 |
+| router violations, opens, shorts | 0 | 0 | r22 |
+| antennas (sign-off's check) | 0 nets | 0 | r22 |
+| clock pin slew at tt | 150 ps | 120.6 ps worst (clocks check passes) | r22 |
+| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r22 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r22 |
+| hand-off views equal to the committed ones | LEF equal, Liberty within 1% | rebuilt passes 4 of 4: the LEF and the three Liberty files that r22 built equal the committed ones byte for byte | r22 |
+
+Release 1.0's figures (r18 at fd44629) are in [runs/r18_closing.rst](runs/r18_closing.rst).
 
 ## RTL freeze
 
@@ -110,7 +112,9 @@ empty HOME passed at c9b94fa in 690 s (11.5 minutes), within the statement's
 aim of 20 minutes. At 9b1471e, on a clean clone here with an empty HOME, the 10
 steps took 11 minutes: 4 for the sign-off function checks, 4 for synthesis,
 floorplan and global placement on eight threads, 2 for the early sign-off run
-and under a minute for the rest.
+and under a minute for the rest. At 5683268 `.ci/run` on a clean clone with an
+empty HOME passed its 11 steps in 13 minutes, beside the first minutes of r22's
+flow.
 
 ## Sign-off
 
@@ -125,15 +129,14 @@ four-state simulation, the idle-power ratio, the trunk report
 (`scripts/trunk_report.py`), the views' generators and the failing case of each.
 It writes `build/signoff_run.txt`.
 
-It last ran whole in runs/r18, from a clean clone of commit fd44629 in one
-invocation, in a folder beside the lock so that the lock was compared. r20 ran
-it in a clean clone from r18's placement databases, with the route stage run
-again after each of two fixes (runs/r20). Synthesis to GDS took
-190 minutes on eight threads (routing on twelve), the views 6 minutes, and the
-sign-off command and the own checks 33 minutes side by side, 3.8 hours
-in all on 15 cores. Its log is [runs/r18_signoff_run.txt](runs/r18_signoff_run.txt).
-At these pinned thread counts the flow repeats exactly: r18's databases,
-netlist, views and picture equal r17's byte for byte.
+It last ran whole in runs/r22, from a clean clone of commit 5683268 in one
+invocation from an empty build folder, in a folder beside the lock so that the
+lock was compared. Synthesis to GDS took 234 minutes on eight threads (routing
+on twelve), the views 6 minutes, and the sign-off command and the own checks 39
+minutes side by side, 4.7 hours in all on 15 cores. Its log is
+[runs/r22_signoff_run.txt](runs/r22_signoff_run.txt). At these pinned thread
+counts the flow repeats exactly: r18's databases, netlist, views and picture
+equal r17's byte for byte, and r22's views and picture equal r21's.
 The route stage extracts its own database three times, each time in two
 sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
 measures.

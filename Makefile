@@ -16,6 +16,7 @@ PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 TRUNK_DB := $(FLOW_DIR)/trunk/$(DESIGN).odb
 GROUTE_DB := $(FLOW_DIR)/groute/$(DESIGN).odb
 SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
+SPARES_DB := $(FLOW_DIR)/spares/$(DESIGN).odb
 CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
@@ -26,9 +27,9 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan spares cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
-.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases views views-cases
+.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -36,6 +37,7 @@ gpl: $(GPL_DB)
 place: $(PLACE_DB)
 trunk: $(TRUNK_DB)
 scan: $(SCAN_DB)
+spares: $(SPARES_DB)
 groute: $(GROUTE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -78,7 +80,13 @@ $(SCAN_DB): $(TRUNK_DB) flow/setup.tcl flow/scan.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
 
-$(CTS_DB): $(SCAN_DB) flow/setup.tcl flow/cts.tcl flow/region_trees.tcl constraints/func.sdc
+# Spare-cell clusters for metal-only ECOs, ahead of the clock trees so that
+# spare flops join their region's tree.
+$(SPARES_DB): $(SCAN_DB) flow/setup.tcl flow/spares.tcl flow/spare_plan.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/spares.tcl > $(@D)/spares.log 2>&1 || (tail -20 $(@D)/spares.log; exit 1)
+
+$(CTS_DB): $(SPARES_DB) flow/setup.tcl flow/cts.tcl flow/region_trees.tcl flow/decap.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
 
@@ -93,7 +101,7 @@ $(ROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route.tcl flow/eco.tcl flow/extrac
 # The layout is streamed by the flow's own DEF merge, with the cell and SRAM
 # layouts from the kit. The technology file's LEF paths count from the DEF's
 # folder, so it is made there.
-$(FINAL_DB): $(ROUTE_DB) flow/final.tcl
+$(FINAL_DB): $(ROUTE_DB) flow/final.tcl flow/decap.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 
@@ -182,6 +190,18 @@ check-floorplan-final-cases: $(FINAL_DB)
 # chain 10 (adc), must fail the chain checks.
 check-floorplan-final-chain-cases: $(FINAL_DB)
 	tests/cases/broken_chains.sh
+
+# The final layout without the trk spare flops, and with a spare cluster in an
+# SRAM channel, must fail the spare checks.
+check-floorplan-spare-cases: $(FINAL_DB)
+	@mkdir -p $(FLOW_DIR)/cases
+	$(OPENROAD) tests/cases/spare_faults.tcl > $(FLOW_DIR)/cases/spare_faults.log 2>&1 || (tail -20 $(FLOW_DIR)/cases/spare_faults.log; exit 1)
+	! CHECK_LAYOUT=$(FLOW_DIR)/cases/spare_no_trk_flop.odb CHECK_REPORT=$(FLOW_DIR)/final/utilization.txt CHECK_STAGE=final \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/spare_no_trk_flop.log 2>&1
+	grep "FAIL spare_regions: .*spare flop on trk's clock" $(FLOW_DIR)/cases/spare_no_trk_flop.log
+	! CHECK_LAYOUT=$(FLOW_DIR)/cases/spare_in_channel.odb CHECK_REPORT=$(FLOW_DIR)/final/utilization.txt CHECK_STAGE=final \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/spare_in_channel.log 2>&1
+	grep "FAIL spare_keepout: .*spare_lane_01_" $(FLOW_DIR)/cases/spare_in_channel.log
 
 # A four-state run of the RTL from X: no control output may be unknown after
 # reset, and the same run without rst_core_n must fail.

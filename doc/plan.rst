@@ -617,6 +617,167 @@ is, and the floorplan check reports the utilization that they give.
   macros and met5 straps over everything, crossing each SRAM and joining its met4
   ring.
 
+Spare cells
+-----------
+
+A change after tape-out should cost a metal respin, not an all-layer one, so the
+layout carries clusters of unused cells that an ECO can wire in metal alone. One
+cluster holds what a small state change and a compare need, all at drive 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - count
+   * - inverter
+     - inv_2
+     - 2
+   * - buffer
+     - buf_2
+     - 1
+   * - NAND, NOR, AND, OR
+     - nand2_2, nor2_2, and2_2, or2_2
+     - 2, 1, 1, 1
+   * - XOR, mux
+     - xor2_2, mux2_2
+     - 1 each
+   * - AND-OR-invert, OR-AND-invert
+     - a21oi_2, o21ai_2
+     - 1 each
+   * - flip-flop with asynchronous reset
+     - dfrtp_2
+     - 2
+   * - tie
+     - conb_1
+     - 1
+
+A cluster takes 146.4 um2. The tie cell's LO output holds every spare input and
+its HI output holds the flops' RESET_B, so an ECO first cuts a pin from the tie
+net and then joins it to the new net. Instances are named
+``spare_<region>_<index>_<type>`` (``spare_lane_07_and2``, ``spare_trk_03_tie``),
+which a change list and a ``[frozen]`` except can match.
+
+Placement
+~~~~~~~~~
+
+The spares stage (``flow/spares.tcl``, with the plan's figures in
+``flow/spare_plan.tcl``) runs on the scan stage's database, before the clock
+trees, and inserts the clusters; ``detailed_placement`` then puts them in free
+sites. A logic cell belongs to the region of the nearest register or SRAM input
+that it feeds. The core is divided into 200 um squares, and each square that
+holds at least 150 logic cells of a region gets a cluster of that region at the
+centre of those cells. The buf region's logic lies in the 60 um channels along
+the SRAMs, so 40 of its cells earn a cluster, and the ungated clock_control
+flops earn one where four of them share a square. A region's clusters that come
+within 100 um of each other merge.
+
+No spare lies in the sweep SRAM stack, between the history SRAMs or within
+10 um of either, because the mouths of those channels already overflow at
+global routing. A spot that falls there moves to the nearest point outside.
+The buf region's channel logic is therefore served from the channel mouths and
+the stack's north and south edges, up to about 400 um away, and not within
+200 um like the other regions.
+
+The trial layout of the spares stage gave 78 clusters (1,170 cells and 11,418 um2),
+1.74% of the other standard-cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - flop clock
+   * - front
+     - 16
+     - clock_front
+   * - buf
+     - 13
+     - clock_buf
+   * - lane
+     - 24
+     - clock_lane
+   * - trk
+     - 15
+     - clock_trk
+   * - clock_control (ctl)
+     - 2
+     - clock_front (west), clock_lane (east)
+   * - clk_adc
+     - 4
+     - clock_adc_gated
+   * - clk_fab
+     - 4
+     - clk_fab
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops are clocked from their region's gated clock, so that an ECO joins
+only data wires and never a clock net in metal. The cost is two sinks a cluster
+on the region's tree (156 in all, against about 5,400 clk_core sinks), and a
+little clock power while the region runs. Every flop still sits behind exactly
+one gate: a ctl cluster's flops hang on the gate of the clk_core region with the
+most registers within 200 um of it, since only the enables' own flops may sit
+on the ungated trunk. The clk_adc spares hang on clock_adc_gated and the
+clk_fab spares on clk_fab.
+
+Spare flops stay off the scan chains and are plain dfrtp_2 cells. Putting them
+in the chains would tie an ECO to the chain order, and a used spare would then
+need its scan input cut and rejoined. A spare flop that an ECO uses is
+therefore not scan-tested, and the ECO's record must say so.
+
+The combinational spares and the tie cells are dont_touch, so that no repair
+removes, resizes or reuses them. The flops are left free, because the tree
+builder stops on a dont_touch sink, and no repair touches them anyway, since
+their D input is constant and Q is open.
+
+Decap and fill
+--------------
+
+Decap cells (decap_3 to decap_12) go beside the clock first. The clock stage
+fills the free sites within 15 um of each trunk stage, trunk-flop buffer, region
+gate, stem, root, delay-chain cell and ungated clock_control flop, in its own
+row and two rows either side, before global routing, so that the router sees
+them. The final stage then fills every other free site with decap where three or
+more sites are free and with fill_2 or fill_1 elsewhere. A fill_1 goes first
+beside each conb_1, so that no decap abuts a tie cell.
+
+Decap costs nothing that the power figures show. The Liberty files give
+3.0 to 3.8 pW of leakage a cell at ss, so about 340,000 cells add about 1.2 uW
+to 126.5 mW, and the idle-power ratio does not move. We therefore fill the
+whole core. The cells hold only li1 and mcon, on which no signal is routed, so
+the final stage can add them after routing. A trial on the release 1.1 route
+database, filled this way, passed sign-off's routing, placement and grid checks.
+
+Liberty gives decap no capacitance. We estimate each cell's from its gate area
+(poly over diffusion in the kit's layout, ``scripts/decap_gate_area.py``) at
+8.3 fF/um2, the thin oxide's 4.15 nm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - gate area (um2)
+     - capacitance (fF)
+   * - decap_3
+     - 0.838
+     - 7.0
+   * - decap_4
+     - 1.491
+     - 12.4
+   * - decap_6
+     - 2.797
+     - 23.2
+   * - decap_8
+     - 4.104
+     - 34.1
+   * - decap_12
+     - 6.717
+     - 55.8
+
+The final stage writes the count and the estimate to ``decap.txt``.
+
 Clock trunk
 -----------
 

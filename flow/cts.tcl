@@ -1,4 +1,4 @@
-read_db build/flow/scan/maluku_fsi.odb
+read_db build/flow/spares/maluku_fsi.odb
 source flow/setup.tcl
 
 set block [ord::get_db_block]
@@ -399,8 +399,19 @@ report_tns
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 60
 repair_timing -hold -hold_margin 0.05 -max_utilization 60
 detailed_placement
-tee -file $out_dir/check_placement.txt {check_placement -verbose}
 global_connect
+
+# CLOCK DECAP
+# The free sites within 15 um of each trunk stage, trunk-flop buffer, region
+# gate, stem, root and delay-chain cell and ungated clock_control flop, in its
+# row and two rows either side, take decap cells before global routing, so that
+# the router sees them. The rest of the core gets decap in the final stage.
+source flow/decap.tcl
+set decap_cells [decap_clock_cells $block]
+set clock_decap [decap_beside $block $decap_cells 15.0 2 decap_clock]
+global_connect
+puts "clock decap: $clock_decap cells beside [llength $decap_cells] clock cells"
+tee -file $out_dir/check_placement.txt {check_placement -verbose}
 
 write_db $out_dir/$design.odb
 

@@ -9,7 +9,15 @@ source flow/setup.tcl
 set out_dir $flow_dir/final
 file mkdir $out_dir
 
-# FILL
+# DECAP AND FILL
+# Every empty site takes decap_12 down to decap_3 where it fits, and fill_2 or
+# fill_1 where it does not (doc/plan.rst, Decap and fill). Decap leakage at
+# ss is about 3.5 pW a cell (Liberty), so filling the core costs nothing that
+# the power figures show. A fill_1 goes first on each side of every conb_1,
+# so that no decap abuts a tie cell. The decap is added after routing: its
+# cells hold li1 and mcon only, on which no signal is routed, and sign-off's
+# routing, drc and lvs checks judge the result.
+source flow/decap.tcl
 set block [ord::get_db_block]
 set fill 0
 foreach inst [$block getInsts] {
@@ -18,8 +26,45 @@ foreach inst [$block getInsts] {
   }
 }
 if {$fill == 0} {
-  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  set tie_fill [fill_beside_ties $block]
+  puts "fill beside tie cells: $tie_fill"
+  filler_placement [concat $decap_masters {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}]
 }
+
+# Decap cells by master, beside the clock (decap_clock_*, from the clock
+# stage) and in the rest of the core.
+set decap_lines {}
+set decap_total 0
+set decap_area 0.0
+set decap_pf 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach group {clock rest} {
+  set counts {}
+  set group_pf 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sky130_fd_sc_hd__decap_* [$master getName]]} {
+      continue
+    }
+    if {($group eq "clock") != [string match decap_clock_* [$inst getName]]} {
+      continue
+    }
+    dict incr counts [$master getName]
+    incr decap_total
+    set group_pf [expr {$group_pf + [dict get $decap_gate_um2 [$master getName]] * $decap_ff_per_um2 / 1000.0}]
+    set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  foreach name [lsort [dict keys $counts]] {
+    lappend decap_lines [format "%-6s %-26s %8d" $group $name [dict get $counts $name]]
+  }
+  lappend decap_lines [format "%-6s about %.1f pF" $group $group_pf]
+  set decap_pf [expr {$decap_pf + $group_pf}]
+}
+lappend decap_lines [format "decap cells: %d, %.0f um2, about %.1f nF" $decap_total $decap_area [expr {$decap_pf / 1000.0}]]
+set handle [open $out_dir/decap.txt w]
+puts $handle [join $decap_lines "\n"]
+close $handle
+puts [join $decap_lines "\n"]
 
 # SUPPLY PINS
 # The branch roots of the clock stage were marked dont_touch before
@@ -57,7 +102,7 @@ write_verilog $out_dir/$design.v
 write_verilog -include_pwr_gnd $out_dir/${design}_pg.v
 
 # UTILIZATION
-# Standard cells with taps, plus macros, over the core, fill left out.
+# Standard cells with taps, plus macros, over the core, fill and decap left out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -67,7 +112,7 @@ set macro_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
+  if {[$master getType] eq "CORE_SPACER" || [string match sky130_fd_sc_hd__decap_* [$master getName]]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

@@ -77,7 +77,7 @@ proc um {value} {
 }
 
 # UTILIZATION
-# Standard cells with taps, plus macros, over the core, fill left out: 45% plus or minus 1 point.
+# Standard cells with taps, plus macros, over the core, fill and decap left out: 45% plus or minus 1 point.
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
@@ -85,7 +85,7 @@ set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master getType] eq "CORE_SPACER"} {
+  if {[$master getType] eq "CORE_SPACER" || [string match sky130_fd_sc_hd__decap_* [$master getName]]} {
     incr fill
     continue
   }
@@ -683,6 +683,231 @@ if {$placed_stage} {
   }
   verdict chain_clocks [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] ? "[llength $wrong] chains, first [lindex $wrong 0]" : "each chain's flops share its planned clock and region"}]
+}
+
+# SPARE CELLS
+# Spare clusters are placed ahead of the clock trees, so a final layout must
+# hold them. Each region (the four clk_core regions, clk_adc, clk_fab and the
+# ungated clock_control flops, ctl) needs a cluster and, except ctl, a spare
+# flop clocked from it; a ctl cluster's flops hang on a clk_core region's gate.
+# No spare lies in the keep-outs. The largest distance from a region's logic
+# cell to the nearest spare of each kind is measured on a 10 um grid.
+if {$stage eq "final"} {
+  if {![file exists flow/spare_plan.tcl]} {
+    stop "missing flow/spare_plan.tcl"
+  }
+  source flow/spare_plan.tcl
+  set spare_regions {front buf lane trk adc fab ctl}
+  set core_regions {front buf lane trk}
+  set spares {}
+  set spare_faults {}
+  set spare_count {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name]} {
+      continue
+    }
+    if {![regexp "^${spare_prefix}(\[a-z\]+)_(\[0-9\]+)_(\[a-z0-9_\]+)\$" $name -> region index type]} {
+      lappend spare_faults "$name does not follow ${spare_prefix}<region>_<index>_<type>"
+      continue
+    }
+    if {$type eq "tie"} {
+      continue
+    }
+    if {$region ni $spare_regions || ![dict exists $spare_cells $type]} {
+      lappend spare_faults "$name has an unknown region or type"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $spare_cells $type]} {
+      lappend spare_faults "$name is a [[$inst getMaster] getName]"
+    }
+    set kind [spare_kind $type]
+    lassign [$inst getLocation] x y
+    set clock ""
+    if {$kind eq "dff"} {
+      set clock [clock_group [clock_source [[$inst findITerm CLK] getNet]]]
+      set allowed [expr {$region eq "ctl" ? $core_regions : [list $region]}]
+      if {$clock ni $allowed} {
+        lappend spare_faults "$name is clocked from [describe [clock_source [[$inst findITerm CLK] getNet]]]"
+      }
+    }
+    dict incr spare_count "$region $kind"
+    lappend spares [list $name $region $kind [um $x] [um $y] $clock]
+  }
+  verdict spare_names [expr {[llength $spare_faults] == 0}] \
+    [expr {[llength $spare_faults] ? "[llength $spare_faults] faults, first [lindex $spare_faults 0]" : "[llength $spares] spare cells, each of its cluster's type and clock"}]
+
+  set missing {}
+  foreach region $spare_regions {
+    foreach kind $spare_kinds {
+      if {![dict exists $spare_count "$region $kind"]} {
+        lappend missing "$region $kind"
+      }
+    }
+  }
+  set flop_clocks [lsort -unique [lmap spare $spares {lindex $spare 5}]]
+  foreach region {front buf lane trk adc fab} {
+    if {$region ni $flop_clocks} {
+      lappend missing "spare flop on $region's clock"
+    }
+  }
+  verdict spare_regions [expr {[llength $missing] == 0}] \
+    [expr {[llength $missing] ? "missing [join $missing {, }]" : "every region has each kind, and a spare flop on each region's clock"}]
+
+  set keepouts [spare_keepouts $block]
+  set inside {}
+  foreach spare $spares {
+    lassign $spare name - - x y
+    foreach box $keepouts {
+      if {[spare_in_box $x $y $box]} {
+        lappend inside $name
+      }
+    }
+  }
+  verdict spare_keepout [expr {[llength $inside] == 0}] \
+    [expr {[llength $inside] ? "[llength $inside] spares inside, first [lindex $inside 0]" : "no spare in the SRAM stack, between the history SRAMs or in the monitor corner"}]
+
+  # Region of every logic cell, from the clock of the registers it feeds.
+  set flop_regions {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $spare_prefix* [$inst getName]]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      set pin [$inst findITerm clk0]
+    } elseif {[$master isSequential] && ![string match *sdlclkp* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+      set pin [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    set source [clock_source [$pin getNet]]
+    set group [clock_group $source]
+    if {$group ne ""} {
+      dict set flop_regions [$inst getId] $group
+    } elseif {[off_chain $inst $source]} {
+      dict set flop_regions [$inst getId] ctl
+    }
+  }
+  set labels [spare_label_cells $block $flop_regions]
+
+  # Manhattan distance to the nearest seed on a 10 um grid, two passes.
+  set step_um 10.0
+  set columns [expr {int(ceil([um [$die dx]] / $step_um)) + 1}]
+  set grid_rows [expr {int(ceil([um [$die dy]] / $step_um)) + 1}]
+  proc distance_map {seeds} {
+    global columns grid_rows step_um
+    set far 1e9
+    set map [lrepeat [expr {$columns * $grid_rows}] $far]
+    foreach seed $seeds {
+      lassign $seed x y
+      lset map [expr {int($y / $step_um) * $columns + int($x / $step_um)}] 0.0
+    }
+    for {set row 0} {$row < $grid_rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set here [expr {$row * $columns + $column}]
+        set value [lindex $map $here]
+        if {$column > 0} {
+          set value [expr {min($value, [lindex $map [expr {$here - 1}]] + $step_um)}]
+        }
+        if {$row > 0} {
+          set value [expr {min($value, [lindex $map [expr {$here - $columns}]] + $step_um)}]
+        }
+        lset map $here $value
+      }
+    }
+    for {set row [expr {$grid_rows - 1}]} {$row >= 0} {incr row -1} {
+      for {set column [expr {$columns - 1}]} {$column >= 0} {incr column -1} {
+        set here [expr {$row * $columns + $column}]
+        set value [lindex $map $here]
+        if {$column < $columns - 1} {
+          set value [expr {min($value, [lindex $map [expr {$here + 1}]] + $step_um)}]
+        }
+        if {$row < $grid_rows - 1} {
+          set value [expr {min($value, [lindex $map [expr {$here + $columns}]] + $step_um)}]
+        }
+        lset map $here $value
+      }
+    }
+    return $map
+  }
+
+  # Grid squares that hold each region's logic.
+  set region_squares {}
+  dict for {id region} $labels {
+    set inst [odb::dbInst_getInst $block $id]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict incr region_squares $region,[expr {int([um $y] / $step_um) * $columns + int([um $x] / $step_um)}]
+  }
+  set squares_of {}
+  dict for {key count} $region_squares {
+    lassign [split $key ,] region square
+    dict lappend squares_of $region [list $square $count]
+  }
+  set farthest {}
+  set within {}
+  foreach kind $spare_kinds {
+    if {$kind ne "dff"} {
+      set map [distance_map [lmap spare [lsearch -all -inline -index 2 $spares $kind] {lrange $spare 3 4}]]
+    }
+    foreach region $spare_regions {
+      if {$kind eq "dff"} {
+        set seeds {}
+        foreach spare [lsearch -all -inline -index 2 $spares dff] {
+          if {[lindex $spare 5] eq $region || ($region eq "ctl" && [lindex $spare 5] in $core_regions)} {
+            lappend seeds [lrange $spare 3 4]
+          }
+        }
+        set map [distance_map $seeds]
+      }
+      # Largest distance, and the distance that 95% of the region's cells lie within.
+      set distances {}
+      set total 0
+      if {[dict exists $squares_of $region]} {
+        foreach item [dict get $squares_of $region] {
+          lassign $item square count
+          lappend distances [list [lindex $map $square] $count]
+          incr total $count
+        }
+      }
+      set worst 0.0
+      set typical 0.0
+      set seen 0
+      foreach item [lsort -real -index 0 $distances] {
+        lassign $item distance count
+        incr seen $count
+        if {$seen <= 0.95 * $total || $typical == 0.0} {
+          set typical $distance
+        }
+        set worst $distance
+      }
+      dict set farthest "$region $kind" $worst
+      dict set within "$region $kind" $typical
+    }
+  }
+  puts "INFO spare cells by region and kind: count / distance in um from the region's logic cells to the nearest spare of the kind, for 95% of them / for all (flops: those on the region's clock)"
+  puts [format "INFO %-6s %s" region [join [lmap kind $spare_kinds {format %15s $kind}] ""]]
+  foreach region $spare_regions {
+    set cells {}
+    foreach kind $spare_kinds {
+      set count [expr {[dict exists $spare_count "$region $kind"] ? [dict get $spare_count "$region $kind"] : 0}]
+      set distance [dict get $farthest "$region $kind"]
+      set typical [dict get $within "$region $kind"]
+      lappend cells [format %15s [expr {$distance >= 1e8 ? "$count/none" : [format "%d/%.0f/%.0f" $count $typical $distance]}]]
+    }
+    puts [format "INFO %-6s %s" $region [join $cells ""]]
+  }
+  set unreached {}
+  dict for {key distance} $farthest {
+    if {$distance >= 1e8} {
+      lappend unreached $key
+    }
+  }
+  verdict spare_reach [expr {[llength $unreached] == 0}] \
+    [expr {[llength $unreached] ? "[llength $unreached] region kinds with no spare, first [lindex $unreached 0]" : "every region's logic has a spare of each kind"}]
 }
 
 if {$failures} {

@@ -44,6 +44,7 @@ step floorplan_final env CHECK_LAYOUT=build/flow/final/maluku_fsi.odb CHECK_REPO
 step floorplan_bad_input make check-floorplan-cases
 step floorplan_final_bad_input make check-floorplan-final-cases
 step floorplan_final_chains_bad_input make check-floorplan-final-chain-cases
+step floorplan_final_spares_bad_input make check-floorplan-spare-cases
 step clock_report make clock-report
 step clock_report_ff make clock-report-ff
 step clock_report_bad_input make clock-report-cases

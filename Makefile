@@ -191,17 +191,19 @@ check-floorplan-final-cases: $(FINAL_DB)
 check-floorplan-final-chain-cases: $(FINAL_DB)
 	tests/cases/broken_chains.sh
 
-# The final layout without the trk spare flops, and with a spare cluster in an
-# SRAM channel, must fail the spare checks.
+# The final layout without the trk spare flops, with a spare cluster in an SRAM
+# channel, and with a plain flop that is no spare, must each fail its spare check.
+SPARE_CHECK := CHECK_REPORT=$(FLOW_DIR)/final/utilization.txt CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
 check-floorplan-spare-cases: $(FINAL_DB)
 	@mkdir -p $(FLOW_DIR)/cases
-	$(OPENROAD) tests/cases/spare_faults.tcl > $(FLOW_DIR)/cases/spare_faults.log 2>&1 || (tail -20 $(FLOW_DIR)/cases/spare_faults.log; exit 1)
-	! CHECK_LAYOUT=$(FLOW_DIR)/cases/spare_no_trk_flop.odb CHECK_REPORT=$(FLOW_DIR)/final/utilization.txt CHECK_STAGE=final \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/spare_no_trk_flop.log 2>&1
+	for case in no_trk_flop in_channel stray_flop; do \
+	  SPARE_CASE=$$case $(OPENROAD) tests/cases/spare_faults.tcl > $(FLOW_DIR)/cases/spare_$$case.make.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/cases/spare_$$case.make.log; exit 1; }; \
+	  ! CHECK_LAYOUT=$(FLOW_DIR)/cases/spare_$$case.odb $(SPARE_CHECK) > $(FLOW_DIR)/cases/spare_$$case.log 2>&1 || exit 1; \
+	done
 	grep "FAIL spare_regions: .*spare flop on trk's clock" $(FLOW_DIR)/cases/spare_no_trk_flop.log
-	! CHECK_LAYOUT=$(FLOW_DIR)/cases/spare_in_channel.odb CHECK_REPORT=$(FLOW_DIR)/final/utilization.txt CHECK_STAGE=final \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/spare_in_channel.log 2>&1
 	grep "FAIL spare_keepout: .*spare_lane_01_" $(FLOW_DIR)/cases/spare_in_channel.log
+	grep "FAIL spare_flops: .*stray_flop" $(FLOW_DIR)/cases/spare_stray_flop.log
 
 # A four-state run of the RTL from X: no control output may be unknown after
 # reset, and the same run without rst_core_n must fail.

@@ -4,10 +4,12 @@ maluku-fsi design review
 The plan was reviewed before design work from the statement of work and the plan
 alone, and again later from the plan alone. The changed clock plan of release 1.1
 was reviewed a third time, from the statement of work, the plan and the trial
-databases of runs/r19. Each finding below held for the plan as it then stood. The
-fix is in :doc:`plan` and :doc:`interface`, and the last column names the test or
-run that covers it. Rows R1 to R9 come from the first review, S1 to S5 from the
-second and C1 to C4 from the third.
+databases of runs/r19. The spare-cell and decap plan of the metal-ECO base was
+reviewed a fourth time, from the plan, the flow scripts and the spares, clock and
+global route stages of runs/r23. Each finding below held for the plan as it then
+stood. The fix is in :doc:`plan` and :doc:`interface`, and the last column names
+the test or run that covers it. Rows R1 to R9 come from the first review, S1 to
+S5 from the second, C1 to C4 from the third and M1 to M13 from the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,113 @@ ff after repair, chains within one region, gates open under ``test_mode``), the
 monitor keep-out (no clock cell within 400 um of it), the 1.2 ns gate limit (0.415
 ns of margin or more), and the trunk's clkbuf_16 (0.418 pF against its 1.017 pF
 limit at ss).
+
+Metal-ECO base
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The spare fault cases read a second database in one OpenROAD session,
+       which stops with ORD-0047, so the failing case never ran.
+     - high
+     - Each case (no trk spare flop, a cluster in a channel, a plain flop that
+       is no spare) is made in a session of its own.
+     - ``make check-floorplan-spare-cases``
+   * - M2
+     - The plan gave the buf region's spares as 400 um away, about 5,400
+       clk_core sinks and a decap trial "filled this way", against 750 to 870
+       um, about 7,900 sinks and a trial without clock decap or tie fill.
+     - medium
+     - The plan states the check's figures, the sink count and what the trial
+       held.
+     - floorplan check's spare table on the final layout of r23
+   * - M3
+     - Spare flops add 156 sinks, and five leaves drive only spares. In r23
+       the buf tree hauled clock nets through the middle write channel to the
+       buf spare flops at its mouths, the trunk lost its met3 track there and
+       ran 830 um on met1, and the routed clk_core sinks reached 3.903 ns (buf)
+       and 3.633 ns (trk) before the route stage's ECO, against 3.5 ns.
+     - high
+     - A clk_core cluster's flops hang on the gate of the region with the most
+       registers within 200 um, so the mouth clusters of buf carry front or
+       lane flops and no buf haul enters a channel for a spare.
+     - ``make clock-report`` on the layout after r23, set beside r22 region by
+       region
+   * - M4
+     - A ctl cluster's flops sit behind a region's gate, so they stop while that
+       gate is closed and cannot hold a new ungated enable bit.
+     - low
+     - Kept, since every flop but the enables' own stays behind one gate. The
+       plan says so; a ctl cluster's gates can still change enable logic.
+     - plan, Spare flops
+   * - M5
+     - The final chain checks count only scan flops, so a plain flop other than
+       a spare, or a used spare, would pass unseen.
+     - medium
+     - The floorplan check fails on a plain flop that is no spare flop and lists
+       the spare cells in use, whose logic is not scan-tested.
+     - ``spare_flops`` in the floorplan check, case ``stray_flop``
+   * - M6
+     - Sign-off's equiv, rtl and structure checks could object to spare
+       outputs without nets, tie-held inputs and registers that the
+       synthesized netlist lacks.
+     - low
+     - None needed: the outputs carry no net, the ties drive their nets and the
+       structure items name ports.
+     - sign-off's equiv, rtl and structure on r23
+   * - M7
+     - The keep-out test judged cell origins, and the clock stage moves spares
+       by up to 20 um.
+     - medium
+     - The check judges each spare's bounding box on the final layout, and the
+       spares stage stops if legalization puts one inside.
+     - ``spare_keepout``, case ``in_channel``
+   * - M8
+     - The plan kept spares off the channels because their mouths overflow, but
+       the congestion reports put nearly all overflow inside the channels along
+       the SRAM edges, and almost none at the mouths.
+     - low
+     - The plan gives that reason. The mouth clusters add no overflow there.
+     - ``scripts/overflow_places.tcl`` on r22 and r23
+   * - M9
+     - The reach check fails only on a region with no spare of a kind; its
+       distances have no bar.
+     - low
+     - Open: the figures are reported for the 95th percentile and the farthest
+       cell, and no bar is set.
+     - floorplan check's spare table
+   * - M10
+     - The decap capacitance from gate area is 11 to 21% above a small-signal
+       simulation of the kit's netlists at ss.
+     - low
+     - The plan calls the figure an upper bound.
+     - plan, Decap and fill
+   * - M11
+     - Decap added after routing can break spacing to wires, and LVS had not
+       been run on a filled layout.
+     - medium
+     - The trial filled the release 1.1 route database and passed routing, drc
+       and lvs. The release layout is judged by the same checks.
+     - sign-off's routing, drc and lvs on r23
+   * - M12
+     - A spare input joined to a long net can break the antenna rule, and a
+       metal-only change cannot add a diode.
+     - medium
+     - Open: the ECO stage runs the antenna check and stops on a violation;
+       the route must then change layer near the gate.
+     - ECO stage log
+   * - M13
+     - The spares stage's log was older than its database, which was written
+       outside make.
+     - low
+     - A release is rebuilt through make from a clean clone, so log, report and
+       database agree.
+     - the release run

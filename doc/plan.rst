@@ -673,33 +673,40 @@ flops earn one where four of them share a square. A region's clusters that come
 within 100 um of each other merge.
 
 No spare lies in the sweep SRAM stack, between the history SRAMs or within
-10 um of either, because the mouths of those channels already overflow at
-global routing. A spot that falls there moves to the nearest point outside.
-The buf region's channel logic is therefore served from the channel mouths and
-the stack's north and south edges, up to about 400 um away, and not within
-200 um like the other regions.
+10 um of either. The channels between the SRAMs are the block's most crowded
+routing, and nearly all of the global route's overflow lies inside them along
+the SRAM edges (``scripts/overflow_places.tcl``). A spot whose cluster would
+come within 25 um of that keep-out moves to the nearest point that clears it,
+since legalization can move a spare by up to 30 um. The buf region's channel
+logic and the cells in the gap between the SRAM columns are therefore served
+from the channel mouths and the stack's north and south edges: 95% of them lie
+within 770 um of a spare gate. For the front, lane and trk regions, 95% of the
+logic cells lie within 150 um of a spare gate of every kind, and within 170 um
+of a spare flop on their own clock, except the lane region's (520 um), whose
+clusters in the trk area carry trk flops. The floorplan check prints these
+figures for the final layout.
 
-The trial layout of the spares stage gave 78 clusters (1,170 cells and 11,418 um2),
-1.74% of the other standard-cell area:
+The spares stage gives 78 clusters (1,170 cells and 11,418 um2), 1.74% of the
+other standard-cell area. The flops' clock follows the rule below.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - clusters
-     - flop clock
+     - flops on
    * - front
      - 16
-     - clock_front
+     - clock_front 15, clock_trk 1
    * - buf
      - 13
-     - clock_buf
+     - clock_buf 6, clock_front 3 (west mouths), clock_lane 4 (east mouths)
    * - lane
      - 24
-     - clock_lane
+     - clock_lane 18, clock_trk 6
    * - trk
      - 15
-     - clock_trk
+     - clock_trk 13, clock_lane 2
    * - clock_control (ctl)
      - 2
      - clock_front (west), clock_lane (east)
@@ -713,14 +720,25 @@ The trial layout of the spares stage gave 78 clusters (1,170 cells and 11,418 um
 Spare flops
 ~~~~~~~~~~~
 
-Spare flops are clocked from their region's gated clock, so that an ECO joins
-only data wires and never a clock net in metal. The cost is two sinks a cluster
-on the region's tree (156 in all, against about 5,400 clk_core sinks), and a
-little clock power while the region runs. Every flop still sits behind exactly
-one gate: a ctl cluster's flops hang on the gate of the clk_core region with the
-most registers within 200 um of it, since only the enables' own flops may sit
-on the ungated trunk. The clk_adc spares hang on clock_adc_gated and the
-clk_fab spares on clk_fab.
+Spare flops are clocked from a gated clock, so that an ECO joins only data
+wires and never a clock net in metal. The cost is two sinks a cluster on a
+region's tree (156 in all, against about 7,900 clk_core sinks), and a little
+clock power while the region runs. A clk_core cluster's flops hang on the gate
+of the clk_core region with the most registers within 200 um of the cluster,
+which is the cluster's own region except where regions meet. At the channel
+mouths that is front (west) or lane (east), not buf. Buf flops there cost
+release 1.2's first layout its clock: the buf tree hauled a clock net through
+the middle write channel to them, and the trunk then lost its met3 track there
+and ran 830 um on met1, 0.14 ns slower to the east gates (runs/r23). Every flop
+still sits behind exactly one gate, since only the enables' own flops may sit
+on the ungated trunk, so a ctl cluster's flops hang on a region's gate as well.
+The clk_adc spares hang on clock_adc_gated and the clk_fab spares on clk_fab.
+
+A ctl spare flop stops while its gate is closed, so a metal ECO cannot add a
+new ungated state bit; a ctl cluster's gates can still change the enable logic.
+A lane or buf change near another region's clusters uses a flop of that
+region's clock, and must be timed as a crossing between the two gates of
+clk_core, which share the trunk.
 
 Spare flops stay off the scan chains and are plain dfrtp_2 cells. Putting them
 in the chains would tie an ECO to the chain order, and a used spare would then
@@ -748,11 +766,14 @@ Decap costs nothing that the power figures show. The Liberty files give
 to 126.5 mW, and the idle-power ratio does not move. We therefore fill the
 whole core. The cells hold only li1 and mcon, on which no signal is routed, so
 the final stage can add them after routing. A trial on the release 1.1 route
-database, filled this way, passed sign-off's routing, placement and grid checks.
+database, filled with decap and fill by ``filler_placement`` alone (no clock
+decap and no fill_1 beside the ties), passed sign-off's routing, placement,
+grid and drc checks.
 
 Liberty gives decap no capacitance. We estimate each cell's from its gate area
 (poly over diffusion in the kit's layout, ``scripts/decap_gate_area.py``) at
-8.3 fF/um2, the thin oxide's 4.15 nm:
+8.3 fF/um2, the thin oxide's 4.15 nm. The figure leaves out depletion and
+series resistance, so it is an upper bound:
 
 .. list-table::
    :header-rows: 1

@@ -29,10 +29,13 @@ set region_of_clock {
   clk_adc adc
   clk_fab fab
 }
-# The net each region's spare flops are clocked from. The ungated trunk takes
-# no spare flop: a ctl cluster's flops hang on the nearest clk_core region's
-# gate (see below), so that every flop other than the enables' own stays
-# behind one gate.
+# The net each region's spare flops are clocked from. A clk_core cluster's
+# flops hang on the gate of the region with the most registers around the
+# cluster, which is its own region except at the channel mouths. A buf flop
+# at a mouth would pull a clock haul of the buf tree through the channel, where
+# the trunk then lost its met3 track and ran 830 um on met1 (runs/r23). The
+# ungated trunk takes no spare flop, so that every flop other than the
+# enables' own stays behind one gate.
 set spare_clock_of {
   front clock_front
   buf clock_buf
@@ -127,7 +130,7 @@ proc free_spot {x y} {
 }
 
 # The clk_core region with the most registers within one pitch of a spot.
-proc nearest_core_region {x y} {
+proc nearest_core_region {x y own} {
   set counts {front 0 buf 0 lane 0 trk 0}
   dict for {id region} $::flop_regions {
     if {![dict exists $counts $region]} {
@@ -145,7 +148,10 @@ proc nearest_core_region {x y} {
     }
   }
   if {[dict get $counts $best] == 0} {
-    error [format "no clk_core register within %.0f um of the spare spot %.1f %.1f um" $::spare_pitch_um $x $y]
+    if {$own eq "ctl"} {
+      error [format "no clk_core register within %.0f um of the spare spot %.1f %.1f um" $::spare_pitch_um $x $y]
+    }
+    return $own
   }
   return $best
 }
@@ -191,7 +197,7 @@ dict for {region spots} $candidates {
   }
   foreach spot $spots {
     lassign $spot x y n
-    set clock_region [expr {$region eq "ctl" ? [nearest_core_region $x $y] : $region}]
+    set clock_region [expr {$region in {adc fab} ? $region : [nearest_core_region $x $y $region]}]
     lappend clusters [list $region 0 0 $x $y $n $clock_region]
   }
 }

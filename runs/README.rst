@@ -201,6 +201,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 219 before repair
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.30 to 3.34 ns, 0.519 ns across, ungated flops up to 3.206 ns; latest sink 3.338 ns, 0.162 ns inside 3.5 ns
+   * - :doc:`r23_spares_trial`
+     - 54f721b
+     - spares stage (78 clusters) and clock decap from r22's scan database; stopped in the route stage's ECO round
+     - +0.41 extracted, before the route stage's repair
+     - 0
+     - +0.06 before the ECO (-0.23 before repair)
+     - 237 before repair (met2 138), 151 after
+     - 0 router violations after detailed routing; not signed off
+     - clk_core sinks up to 3.903 ns (buf) before the ECO: the trunk ran 830 um on met1
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -689,7 +689,8 @@ if {$placed_stage} {
 # Spare clusters are placed ahead of the clock trees, so a final layout must
 # hold them. Each region (the four clk_core regions, clk_adc, clk_fab and the
 # ungated clock_control flops, ctl) needs a cluster and, except ctl, a spare
-# flop clocked from it; a ctl cluster's flops hang on a clk_core region's gate.
+# flop clocked from it. A clk_core or ctl cluster's flops may hang on any
+# clk_core region's gate, the clk_adc and clk_fab ones only on their own.
 # No spare lies in the keep-outs. The largest distance from a region's logic
 # cell to the nearest spare of each kind is measured on a 10 um grid.
 if {$stage eq "final"} {
@@ -726,7 +727,7 @@ if {$stage eq "final"} {
     set clock ""
     if {$kind eq "dff"} {
       set clock [clock_group [clock_source [[$inst findITerm CLK] getNet]]]
-      set allowed [expr {$region eq "ctl" ? $core_regions : [list $region]}]
+      set allowed [expr {$region in {adc fab} ? [list $region] : $core_regions}]
       if {$clock ni $allowed} {
         lappend spare_faults "$name is clocked from [describe [clock_source [[$inst findITerm CLK] getNet]]]"
       }
@@ -757,15 +758,51 @@ if {$stage eq "final"} {
   set keepouts [spare_keepouts $block]
   set inside {}
   foreach spare $spares {
-    lassign $spare name - - x y
-    foreach box $keepouts {
-      if {[spare_in_box $x $y $box]} {
-        lappend inside $name
+    set box [[$block findInst [lindex $spare 0]] getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {[um [$box xMax]] > $x0 && [um [$box xMin]] < $x1 && [um [$box yMax]] > $y0 && [um [$box yMin]] < $y1} {
+        lappend inside [lindex $spare 0]
       }
     }
   }
   verdict spare_keepout [expr {[llength $inside] == 0}] \
     [expr {[llength $inside] ? "[llength $inside] spares inside, first [lindex $inside 0]" : "no spare in the SRAM stack, between the history SRAMs or in the monitor corner"}]
+
+  # Off the chains, only spare flops may be plain flops. A spare whose inputs
+  # left its tie nets or whose output drives a net is in use.
+  set stray {}
+  set used {}
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[string match $spare_prefix* $name] && ![string match ${spare_prefix}*_tie $name]} {
+      regexp "^(${spare_prefix}\[a-z\]+_\[0-9\]+)_" $name -> cluster
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] ? $net ne "NULL" : ($pin ne "CLK" && ($net eq "NULL" || [$net getName] ni [list ${cluster}_lo ${cluster}_hi]))} {
+          lappend used $name
+          break
+        }
+      }
+    }
+    if {![$master isSequential] || [$inst findITerm CLK] eq "NULL" || [string match *sdlclkp* [$master getName]] || [is_scan_flop $inst]} {
+      continue
+    }
+    if {[regexp "^${spare_prefix}\[a-z\]+_\[0-9\]+_dff_\[ab\]\$" $name]} {
+      incr spare_flops
+    } else {
+      lappend stray $name
+    }
+  }
+  verdict spare_flops [expr {[llength $stray] == 0}] \
+    [expr {[llength $stray] ? "[llength $stray] plain flops that are no spares, first [lindex $stray 0]" : "$spare_flops spare flops off the chains, every other flop a scan flop or a clock_control flop"}]
+  puts "INFO spare cells in use: [llength $used][expr {[llength $used] ? " ([join [lrange $used 0 9] {, }])" : ""}]"
 
   # Region of every logic cell, from the clock of the registers it feeds.
   set flop_regions {}
@@ -888,12 +925,15 @@ if {$stage eq "final"} {
       dict set within "$region $kind" $typical
     }
   }
-  puts "INFO spare cells by region and kind: count / distance in um from the region's logic cells to the nearest spare of the kind, for 95% of them / for all (flops: those on the region's clock)"
+  puts "INFO spare cells by region and kind: count / distance in um from the region's logic cells to the nearest spare of the kind, for 95% of them / for all (flops: those on the region's clock, and for ctl the clusters' own)"
   puts [format "INFO %-6s %s" region [join [lmap kind $spare_kinds {format %15s $kind}] ""]]
   foreach region $spare_regions {
     set cells {}
     foreach kind $spare_kinds {
       set count [expr {[dict exists $spare_count "$region $kind"] ? [dict get $spare_count "$region $kind"] : 0}]
+      if {$kind eq "dff" && $region ne "ctl"} {
+        set count [llength [lsearch -all -exact -index 5 $spares $region]]
+      }
       set distance [dict get $farthest "$region $kind"]
       set typical [dict get $within "$region $kind"]
       lappend cells [format %15s [expr {$distance >= 1e8 ? "$count/none" : [format "%d/%.0f/%.0f" $count $typical $distance]}]]

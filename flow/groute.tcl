@@ -229,6 +229,15 @@ set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# TRUNK ROW
+# Half of met3 along the trunk's row, from the clk_core pin to the stack's east
+# end, is kept from other nets. In r23 long nets filled that row in the middle
+# write channel, and the detailed router moved 830 um of the trunk's
+# double-width met3 onto met1, 0.14 ns slower to the east gates.
+set trunk_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set trunk_y [expr {([$trunk_box yMin] + [$trunk_box yMax]) / 2.0 / $dbu}]
+set_global_routing_region_adjustment [list 0 [expr {$trunk_y - 7.0}] 1960 [expr {$trunk_y + 7.0}]] -layer met3 -adjustment 0.5
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters $tie_master -left 1 -right 1
 

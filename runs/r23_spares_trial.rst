@@ -114,6 +114,11 @@ double-width rule. The gates' CLK pins then saw 0.88 to 0.90 ns of slew, over
 the SDC's 0.75 ns, and every east region lost 0.14 ns on the trunk and 0.08 ns
 in its gate. The buf region lost another 0.39 ns in its chain and roots.
 
+Global routing gave r22 and r23 the same guides for the trunk, met3 from the
+pin to the column gap. Along that row in the channel, r23's routed met3 held six
+long signal nets and two front clock nets, r22's two signal nets besides the
+trunk, so the detailed router had no double-width track left there.
+
 The cause is the buf spare flops at the channel mouths (spare_buf_02 to 04 at
 x = 444 um, spare_buf_08, 09, 11 and 12 at x = 1,982 um). The buf tree's roots
 beside the gate in the column gap hauled clock nets on met3 through the middle
@@ -127,7 +132,9 @@ A clk_core cluster's flops now hang on the gate of the clk_core region with the
 most registers within 200 um of the cluster. The buf clusters at the west mouths
 carry front flops and those at the east mouths lane flops, so no buf clock net
 enters a channel for a spare. The buf region keeps six clusters with buf flops,
-on the stack's north and south edges.
+on the stack's north and south edges. The global route stage also keeps half of
+met3 along the trunk's row, from the pin to the stack's east end, from other
+nets, so that the trunk's track stays free whatever else crosses the channel.
 
 Not done
 --------

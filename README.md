@@ -23,6 +23,17 @@ ns across the regions and the gates at 0.597 to 0.716 ns
 ([runs/r22_trunk_report.rst](runs/r22_trunk_report.rst)). signoff/pending is
 empty.
 
+Release 1.2, a base for metal-only ECOs, is in progress and not yet signed off.
+Its layout adds 78 spare-cell clusters (1,170 cells, 1.74% of the other
+standard-cell area) off the SRAM channels, decap beside every clock cell and
+in every other free site, and a metal-only ECO stage
+([doc/plan.rst](doc/plan.rst), sections "Spare cells" and "Decap and fill";
+[eco/README.md](eco/README.md)). Its first layout, r23, missed the clock by
+0.40 ns because buf spare flops at the channel mouths pushed the trunk onto met1
+([runs/r23_spares_trial.rst](runs/r23_spares_trial.rst)); the spare flops now
+take the clock of the registers around them, and the next layout is r24. Until
+release 1.2 passes, release 1.1 is the release.
+
 Release 1.1 closed release 1.0's one missed target at its cause. Balancing had
 put a delay cell on the latest branch of every region, and the trunk's two
 stages cost 1.03 ns to the east gates. One clkbuf_16 span now drives the whole

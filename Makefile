@@ -118,6 +118,50 @@ $(FINAL_GDS): $(FINAL_DB) $(SRAM_VIEWS)
 	! grep -i "warning\|error" $(@D)/gds.log
 	mv $(@D)/streamed.gds $@
 
+# METAL-ONLY ECO
+# A change list (eco/README.md) rewires spare cells of the released layout in
+# metal and vias alone, under build/eco/NAME/, where NAME is the list's name.
+# ECO_BASE names another start for a trial. No stage of the main flow is a
+# prerequisite, so that an ECO never rebuilds the release, and the stage runs
+# whenever it is asked. Extraction and the stream follow the route stage and
+# $(FINAL_GDS), with the technology file made in the DEF's folder.
+.PHONY: eco-metal eco-metal-cases
+
+ECO_NAME ?= $(basename $(notdir $(ECO_CHANGES)))
+ECO_BASE ?= $(FINAL_DB)
+ECO_DIR := build/eco/$(ECO_NAME)
+
+eco-metal:
+	@test -n "$(ECO_CHANGES)" || (echo "ECO_CHANGES names no change list"; exit 1)
+	@mkdir -p $(ECO_DIR)
+	rm -f $(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/$(DESIGN)_*.spef $(ECO_DIR)/eco.txt
+	ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_metal.tcl \
+	  > $(ECO_DIR)/eco_metal.log 2>&1 || (tail -20 $(ECO_DIR)/eco_metal.log; exit 1)
+	EXTRACT_DB=$(ECO_DIR)/$(DESIGN).odb EXTRACT_RULES=max EXTRACT_OUT=$(ECO_DIR)/$(DESIGN)_max.spef $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_DIR)/extract_max.log 2>&1 || (tail -20 $(ECO_DIR)/extract_max.log; exit 1)
+	EXTRACT_DB=$(ECO_DIR)/$(DESIGN).odb EXTRACT_RULES=min EXTRACT_OUT=$(ECO_DIR)/$(DESIGN)_min.spef $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_DIR)/extract_min.log 2>&1 || (tail -20 $(ECO_DIR)/extract_min.log; exit 1)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(ECO_DIR)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/views/$(SRAM).lef \
+	  --reference-dir $(ECO_DIR)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_DIR)/$(DESIGN).def \
+	  -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds" \
+	  -rd seal_file="" -rd out_file=$(ECO_DIR)/streamed.gds -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
+	! grep -i "warning\|error" $(ECO_DIR)/gds.log
+	mv $(ECO_DIR)/streamed.gds $(ECO_DIR)/$(DESIGN).gds
+
+# A change list that names a spare missing from the layout must stop the stage
+# with that message, before any routing.
+eco-metal-cases:
+	@mkdir -p build/eco/cases
+	! ECO_BASE=$(ECO_BASE) ECO_CHANGES=tests/cases/missing_spare.txt ECO_DIR=build/eco/cases $(OPENROAD) flow/eco_metal.tcl \
+	  > build/eco/cases/missing_spare.log 2>&1
+	grep "ECO: spare spare_fab_09_and2 does not exist" build/eco/cases/missing_spare.log
+	! grep "GRT-\|DRT-" build/eco/cases/missing_spare.log
+
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own with that corner's
 # parasitics, ss with the max rules, tt nom and ff min. The model adds a clock

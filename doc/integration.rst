@@ -246,3 +246,35 @@ following when the models are used:
 The written SDCs count the AHB, result and scan port budgets from a register
 clock pin inside the block (``-reference_pin``), the one nearest the mean clock
 arrival at all three corners.
+
+Metal-only ECOs
+---------------
+
+The layout carries 78 clusters of spare cells, named
+``spare_<region>_<index>_<type>``, whose inputs are held by the cluster's
+conb_1 and whose outputs are open (:doc:`plan`, Spare cells). A change after
+tape-out is made on the released final database by the eco-metal stage, which
+rewires spare cells in metal and vias alone:
+
+1. Write a change list in ``eco/`` (format in ``eco/README.md``): the spare
+   cells used, the pins cut from their nets and the pins joined. A spare's
+   input that is joined leaves its tie net by itself.
+2. Run ``make eco-metal ECO_CHANGES=eco/NAME.txt``. The stage stops before any
+   routing if a spare does not exist, is already in use, or lies more than
+   250 um from a pin that it joins. It destroys the wires of the touched nets,
+   routes them again with an incremental global route and the detailed router,
+   moves no cell and adds none, and writes the database, DEF, netlists, SPEF
+   and GDS under ``build/eco/NAME/``.
+3. Judge the result with ``signoff run signoff/maluku_fsi_eco.toml -D
+   eco=NAME``. Its ``[frozen]`` check holds every cell, fill and decap cell,
+   the pins and the outline to the release's (``keep = base_layers, pins,
+   outline``). After a functional change, ``files.synth`` must name the netlist
+   synthesized from the changed RTL, so that equiv proves the new layout
+   against it; a change that keeps the function is proved against the
+   release's netlist.
+
+Spare flops hang on a region's gated clock and stay off the scan chains, so a
+used spare flop and the logic behind it are not scan-tested. The floorplan
+check lists the spare cells in use. A spare input joined to a long net can break
+the antenna rule, and a metal-only change cannot add a diode, so the stage fails
+on any antenna violation; the route must then change layer near the gate.

@@ -164,7 +164,8 @@ measures.
 | constraints/ | one SDC per mode (func, shift) |
 | flow/ | the Tcl flow, one script per stage, driven by the Makefile |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, locked limits and open items |
+| signoff/ | the sign-off configurations (the block, and a metal-only ECO with its `[frozen]` check), locked limits and open items |
+| eco/ | metal-only ECO change lists and their format |
 | doc/ | specification, interface, integration notes, review table, testbench plan |
 | views/ | the LEF abstract and the Liberty models at ss, tt and ff, written by `make views` |
 | runs/ | the table of runs, their records and the layout picture |

@@ -1,10 +1,11 @@
 include = ["signoff/maluku_fsi.limits.toml", "signoff/maluku_fsi.common.toml"]
 
 # The ECO's layout is build/eco/$eco/ (make eco-metal), judged against the
-# release's final database. A trial on another start takes -D start=FILE, and
-# -D synth=FILE for that start's synthesised netlist.
+# release's final database; -D eco=NAME names the change list's layout. A trial
+# on another start takes -D start=FILE, and -D synth=FILE for that start's
+# synthesised netlist.
 [vars]
-eco = "trial_reserved_bit"
+eco = "change"
 layout = "build/eco/$eco"
 start = "build/flow/final/maluku_fsi.odb"
 synth = "build/flow/synth/maluku_fsi.v"

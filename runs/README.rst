@@ -210,6 +210,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 237 before repair (met2 138), 151 after
      - 0 router violations after detailed routing; not signed off
      - clk_core sinks up to 3.903 ns (buf) before the ECO: the trunk ran 830 um on met1
+   * - :doc:`eco_development`
+     - 9179410
+     - metal-only ECO stage on a development copy of r22 with five spare cells: two one-gate changes, each signed off on frozen, equiv, structure, routing, antenna and slack
+     - +0.466 extracted (sign-off, as r22)
+     - 0
+     - +0.046 (sign-off)
+     - not global-routed (incremental route of 2 and 3 nets)
+     - 0 router violations; drc and lvs not run
+     - clock untouched
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

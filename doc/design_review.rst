@@ -236,8 +236,10 @@ Metal-ECO base
      - A clk_core cluster's flops hang on the gate of the region with the most
        registers within 200 um, so the mouth clusters of buf carry front or
        lane flops and no buf haul enters a channel for a spare.
-     - ``make clock-report`` on the layout after r23, set beside r22 region by
-       region
+     - r24: the trunk stayed on met3 and the gates saw their r22 arrivals,
+       but a buf spare flop on the north edge ended at 3.707 ns after detailed
+       routing. Spare flops now sit beside a register of their clock, which
+       ``make clock-report`` on the next layout must show
    * - M4
      - A ctl cluster's flops sit behind a region's gate, so they stop while that
        gate is closed and cannot hold a new ungated enable bit.

@@ -686,8 +686,8 @@ of a spare flop on their own clock, except the lane region's (520 um), whose
 clusters in the trk area carry trk flops. The floorplan check prints these
 figures for the final layout.
 
-The spares stage gives 78 clusters (1,170 cells and 11,418 um2), 1.74% of the
-other standard-cell area. The flops' clock follows the rule below.
+The spares stage gives 78 clusters (1,160 cells and 11,156 um2), 1.70% of the
+other standard-cell area. The flops' clock and place follow the rules below.
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +700,8 @@ other standard-cell area. The flops' clock follows the rule below.
      - clock_front 15, clock_trk 1
    * - buf
      - 13
-     - clock_buf 6, clock_front 3 (west mouths), clock_lane 4 (east mouths)
+     - clock_buf 1, clock_front 3 (west mouths), clock_lane 4 (east mouths),
+       none 5 (north and south edges)
    * - lane
      - 24
      - clock_lane 18, clock_trk 6
@@ -722,7 +723,7 @@ Spare flops
 
 Spare flops are clocked from a gated clock, so that an ECO joins only data
 wires and never a clock net in metal. The cost is two sinks a cluster on a
-region's tree (156 in all, against about 7,900 clk_core sinks), and a little
+region's tree (146 in all, against about 7,900 clk_core sinks), and a little
 clock power while the region runs. A clk_core cluster's flops hang on the gate
 of the clk_core region with the most registers within 200 um of the cluster,
 which is the cluster's own region except where regions meet. At the channel
@@ -733,6 +734,16 @@ and ran 830 um on met1, 0.14 ns slower to the east gates (runs/r23). Every flop
 still sits behind exactly one gate, since only the enables' own flops may sit
 on the ungated trunk, so a ctl cluster's flops hang on a region's gate as well.
 The clk_adc spares hang on clock_adc_gated and the clk_fab spares on clk_fab.
+
+A cluster's two flops are placed beside the register of their clock nearest to
+the cluster, at least 12 um outside the keep-outs, so that they share its leaf
+and add no haul to the tree. A cluster with no such register within 200 um
+gets no flops. Flops placed at the cluster itself drew their own hauls: in r24
+a buf spare flop on the stack's north edge ended at 3.707 ns, 0.37 ns after the
+buf region's other sinks (runs/r24). The buf registers outside the channels
+are few, so the buf clock has only two spare flops, on the stack's west side,
+and the five clusters on the north and south edges have none. A buf change
+that needs a new register is therefore a placement ECO.
 
 A ctl spare flop stops while its gate is closed, so a metal ECO cannot add a
 new ungated state bit; a ctl cluster's gates can still change the enable logic.

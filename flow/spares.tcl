@@ -202,14 +202,59 @@ dict for {region spots} $candidates {
   }
 }
 
+# FLOP HOSTS
+# A cluster's two flops go beside the register of their clock nearest to the
+# spot, at least 12 um outside the keep-outs, so that they share that
+# register's leaf; a cluster with no such register within one pitch gets no
+# flops. Flops at the spot itself drew their own hauls and leaves: in r24 a
+# spare flop on the stack's north edge ended 0.37 ns after the buf region's
+# other sinks.
+set hosts {}
+dict for {id region} $flop_regions {
+  set inst [odb::dbInst_getInst $block $id]
+  if {[[$inst getMaster] isBlock] || $region eq "ctl"} {
+    continue
+  }
+  lassign [$inst getLocation] hx hy
+  set hx [um $hx]
+  set hy [um $hy]
+  set clear 1
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {[spare_in_box $hx $hy [list [expr {$x0 - 12.0}] [expr {$y0 - 12.0}] [expr {$x1 + 12.0}] [expr {$y1 + 12.0}]]]} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    dict lappend hosts $region [list $hx $hy [$inst getName]]
+  }
+}
+proc flop_host {region x y} {
+  set best ""
+  set best_distance 1e12
+  foreach host [dict get $::hosts $region] {
+    lassign $host hx hy
+    set distance [expr {abs($hx - $x) + abs($hy - $y)}]
+    if {$distance < $best_distance} {
+      set best $host
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no $region register outside the keep-outs to host spare flops"
+  }
+  return $best
+}
+
 # CELLS
-# Each cluster's cells start in two rows from its spot and are legalized into
-# the free sites around it. Every input is held by the cluster's tie cell.
+# Each cluster's gates and tie start in two rows from its spot and are
+# legalized into the free sites around it. Every input is held by the
+# cluster's tie cell.
 set tie_master_db [[ord::get_db] findMaster $spare_tie_master]
 set index_of {}
 set created {}
 set spots {}
-set lines [list [format "%-18s %-6s %9s %9s %6s %-14s" cluster region "x um" "y um" cells "flop clock"]]
+set lines [list [format "%-18s %-6s %9s %9s %6s %-16s %9s  %s" cluster region "x um" "y um" cells "flop clock" "host um" "flop host"]]
 foreach cluster $clusters {
   lassign $cluster region gx gy x y count clock_region
   dict incr index_of $region
@@ -225,7 +270,12 @@ foreach cluster $clusters {
   [$tie findITerm LO] connect $low
   [$tie findITerm HI] connect $high
   set cells [list $tie]
+  lassign [flop_host $clock_region $x $y] host_x host_y host_name
+  set host_distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
   foreach {type master} $spare_cells {
+    if {[[[ord::get_db] findMaster $master] isSequential] && $host_distance > $spare_pitch_um} {
+      continue
+    }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$type]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -240,12 +290,21 @@ foreach cluster $clusters {
     }
     lappend cells $inst
   }
-  # Two rows of cells west to east from the spot.
+  # Two rows of cells west to east from the spot, the flops beside their host.
   set row_h 2.72
   set offset 0.0
   set row 0
+  set flop_offset 5.0
   foreach inst $cells {
     set width [um [[$inst getMaster] getWidth]]
+    if {[[$inst getMaster] isSequential]} {
+      $inst setLocation [expr {round(($host_x + $flop_offset) * $dbu)}] [expr {round($host_y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      dict set spots $inst [list [expr {$host_x + $flop_offset}] $host_y]
+      set flop_offset [expr {$flop_offset + 10.0}]
+      lappend created $inst
+      continue
+    }
     if {$offset + $width > 40.0} {
       set offset 0.0
       incr row
@@ -256,7 +315,12 @@ foreach cluster $clusters {
     set offset [expr {$offset + $width + 0.46}]
     lappend created $inst
   }
-  lappend lines [format "%-18s %-6s %9.1f %9.1f %6d %-14s" $name $region $x $y $count [$clock_net getName]]
+  if {$host_distance > $spare_pitch_um} {
+    lappend lines [format "%-18s %-6s %9.1f %9.1f %6d %-16s %9s  %s" $name $region $x $y $count none - \
+      "no flops: the nearest [$clock_net getName] register lies [format %.0f $host_distance] um away"]
+  } else {
+    lappend lines [format "%-18s %-6s %9.1f %9.1f %6d %-16s %9.1f  %s" $name $region $x $y $count [$clock_net getName] $host_distance $host_name]
+  }
 }
 puts "spares: [llength $clusters] clusters, [llength $created] cells"
 

@@ -24,15 +24,19 @@ ns across the regions and the gates at 0.597 to 0.716 ns
 empty.
 
 Release 1.2, a base for metal-only ECOs, is in progress and not yet signed off.
-Its layout adds 78 spare-cell clusters (1,170 cells, 1.74% of the other
+Its layout adds 78 spare-cell clusters (1,160 cells, 1.70% of the other
 standard-cell area) off the SRAM channels, decap beside every clock cell and
 in every other free site, and a metal-only ECO stage
 ([doc/plan.rst](doc/plan.rst), sections "Spare cells" and "Decap and fill";
-[eco/README.md](eco/README.md)). Its first layout, r23, missed the clock by
-0.40 ns because buf spare flops at the channel mouths pushed the trunk onto met1
-([runs/r23_spares_trial.rst](runs/r23_spares_trial.rst)); the spare flops now
-take the clock of the registers around them, and the next layout is r24. Until
-release 1.2 passes, release 1.1 is the release.
+[eco/README.md](eco/README.md), [runs/eco_development.rst](runs/eco_development.rst)).
+Two layouts have been routed so far, and both missed the 3.5 ns clk_core
+insertion limit through the spare flops' clock. In r23 buf spare flops at the
+channel mouths pushed the trunk onto met1 (3.903 ns,
+[runs/r23_spares_trial.rst](runs/r23_spares_trial.rst)); in r24 the trunk held
+its met3 track, but a buf spare flop on the stack's north edge ended at 3.707 ns
+([runs/r24_spares_trial.rst](runs/r24_spares_trial.rst)). Spare flops now sit
+beside a register of their own clock; that layout has not been routed yet.
+Until release 1.2 passes, release 1.1 is the release.
 
 Release 1.1 closed release 1.0's one missed target at its cause. Balancing had
 put a delay cell on the latest branch of every region, and the trunk's two

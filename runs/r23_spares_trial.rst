@@ -19,6 +19,37 @@ A first start, stopped in global routing, had placed cluster cells west of
 spots at the east mouths, inside the stack's keep-out. The stage now clears
 the whole footprint and stops if legalization moves a spare inside.
 
+Decap after routing
+-------------------
+
+Before r23, release 1.1's route database (r22) was filled by
+``filler_placement`` with decap_12 to decap_3 first and fill_2 and fill_1
+after, without the clock decap or the fill_1 beside each conb_1: 337,815 decap
+cells, about 14.2 nF by the gate-area estimate. Sign-off on that layout (``--only
+routing,placement,grid`` and ``--only drc,lvs`` on a stream of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - routing
+     - 6 of 6 items pass, 0 router violations
+     - 405 s
+   * - placement, grid
+     - 4 of 4, 7 of 7
+     - 110 s, 97 s
+   * - drc
+     - 3 of 3 items pass (the SRAMs as black boxes; density not checked)
+     - 2,502 s
+   * - lvs
+     - 10 of 10 items pass
+     - 3,262 s
+
+So the final stage adds decap after routing. drc and lvs take longer with the
+decap than release 1.1's whole sign-off command did (39 minutes).
+
 Global route
 ------------
 

@@ -152,6 +152,9 @@ minutes side by side, 4.7 hours in all on 15 cores. Its log is
 [runs/r22_signoff_run.txt](runs/r22_signoff_run.txt). At these pinned thread
 counts the flow repeats exactly: r18's databases, netlist, views and picture
 equal r17's byte for byte, and r22's views and picture equal r21's.
+With the decap fill of release 1.2, sign-off's drc and lvs took 42 and 54
+minutes on a filled copy of r22's layout ([runs/r23_spares_trial.rst](runs/r23_spares_trial.rst)),
+so the sign-off command will take about an hour.
 The route stage extracts its own database three times, each time in two
 sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
 measures.

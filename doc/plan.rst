@@ -779,7 +779,7 @@ whole core. The cells hold only li1 and mcon, on which no signal is routed, so
 the final stage can add them after routing. A trial on the release 1.1 route
 database, filled with decap and fill by ``filler_placement`` alone (no clock
 decap and no fill_1 beside the ties), passed sign-off's routing, placement,
-grid and drc checks.
+grid, drc and lvs checks (runs/r23).
 
 Liberty gives decap no capacitance. We estimate each cell's from its gate area
 (poly over diffusion in the kit's layout, ``scripts/decap_gate_area.py``) at

@@ -681,10 +681,11 @@ since legalization can move a spare by up to 30 um. The buf region's channel
 logic and the cells in the gap between the SRAM columns are therefore served
 from the channel mouths and the stack's north and south edges: 95% of them lie
 within 770 um of a spare gate. For the front, lane and trk regions, 95% of the
-logic cells lie within 150 um of a spare gate of every kind, and within 170 um
+logic cells lie within 150 um of a spare gate of every kind, and within 190 um
 of a spare flop on their own clock, except the lane region's (520 um), whose
-clusters in the trk area carry trk flops. The floorplan check prints these
-figures for the final layout.
+clusters in the trk area carry trk flops. The buf region's two spare flops lie
+2,670 um from 95% of its logic. The floorplan check prints these figures for
+the final layout; those here are its figures on the spares stage's database.
 
 The spares stage gives 78 clusters (1,160 cells and 11,156 um2), 1.70% of the
 other standard-cell area. The flops' clock and place follow the rules below.

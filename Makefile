@@ -245,7 +245,7 @@ check-floorplan-spare-cases: $(FINAL_DB)
 	    || { tail -20 $(FLOW_DIR)/cases/spare_$$case.make.log; exit 1; }; \
 	  ! CHECK_LAYOUT=$(FLOW_DIR)/cases/spare_$$case.odb $(SPARE_CHECK) > $(FLOW_DIR)/cases/spare_$$case.log 2>&1 || exit 1; \
 	done
-	grep "FAIL spare_regions: .*spare flop on trk's clock" $(FLOW_DIR)/cases/spare_no_trk_flop.log
+	grep "FAIL spare_regions: missing trk dff" $(FLOW_DIR)/cases/spare_no_trk_flop.log
 	grep "FAIL spare_keepout: .*spare_lane_01_" $(FLOW_DIR)/cases/spare_in_channel.log
 	grep "FAIL spare_flops: .*stray_flop" $(FLOW_DIR)/cases/spare_stray_flop.log
 

@@ -212,13 +212,13 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - clk_core sinks up to 3.903 ns (buf) before the ECO: the trunk ran 830 um on met1
    * - :doc:`r24_spares_trial`
      - 35c82a8
-     - spares with the surrounding registers' clock and the trunk row kept, from r22's scan database; detailed route read before the repair rounds
-     - not read
-     - not read
-     - not read
+     - final: spares with the surrounding registers' clock and the trunk row kept, from r22's scan database; clock report fails
+     - +0.45 (route stage's extraction)
+     - 0
+     - +0.09 (route stage's extraction)
      - 231 before repair (met2 158), 199 after
-     - 0 router violations after detailed routing; not signed off
-     - regions 3.25 to 3.29 ns but a buf spare flop at 3.707 ns (detailed routes, max rules); trunk on met3
+     - 0 router violations; not signed off
+     - front, lane, trk 3.25 to 3.30 ns, buf 3.681 ns (spare flops' haul), 0.933 ns across; trunk on met3, gates 0.595 to 0.691 ns
    * - :doc:`eco_development`
      - 9179410
      - metal-only ECO stage on a development copy of r22 with five spare cells: two one-gate changes, each signed off on frozen, equiv, structure, routing, antenna and slack

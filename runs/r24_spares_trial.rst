@@ -113,8 +113,48 @@ side. The spares stage then gives 78 clusters, 1,160 cells and 11,156 um2
 (1.70%), and the floorplan check's spare verdicts pass on its database. That
 layout has not been routed.
 
+Final layout
+------------
+
+The route stage's ECO swapped one buf chain cell (``ECO: region buf, latest sink
+3.686 -> 3.674 ns``) and left front, lane and trk as they were. The final layout
+holds 336,642 decap cells (3.99 mm2, about 14.2 nF by the gate-area estimate),
+331 of them beside the clock (about 13.1 pF), and is 46.74% utilized with fill
+and decap left out. Setup is +0.45 ns and hold +0.09 ns on the route stage's
+extraction; the buf tree's root_3 and mids 10 to 13 see 0.79 to 0.81 ns of
+slew against the SDC's 0.75 ns.
+
+The clock report (``scripts/clock_report.tcl`` at ss) fails on the buf
+region::
+
+    FAIL region buf insertion 3.681 ns is over 3.5 ns
+    FAIL skew across the four regions 0.933 ns is over 0.6 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ss, extracted)
+     - r22
+     - r24
+   * - gates front / buf / lane / trk (ns)
+     - 0.597 / 0.702 / 0.716 / 0.716
+     - 0.595 / 0.678 / 0.691 / 0.691
+   * - latest sink front / buf / lane / trk (ns)
+     - 3.338 / 3.332 / 3.299 / 3.333
+     - 3.254 / 3.681 / about 3.28 / 3.295
+   * - ungated clock_control flops (ns)
+     - 3.206
+     - 3.287
+   * - clk_adc, clk_fab insertion (ns)
+     - 2.388, 1.481
+     - 2.363, 1.501
+
+Only buf loses more than 0.05 ns, through its spare flops' own haul; the other
+regions gain 0.04 to 0.08 ns. The floorplan check passes on the final layout
+with its spare verdicts, and its three spare fault cases (no trk spare flop, a
+cluster in a channel, a stray plain flop) each fail on their own verdict.
+
 Not done
 --------
 
-r24's route stage went on to its repair and ECO rounds; the clock figures of its
-final layout, the views and sign-off were not part of this record.
+The views and sign-off of r24 were not run, since its clock misses the limit.

@@ -141,7 +141,7 @@ region::
      - 0.595 / 0.678 / 0.691 / 0.691
    * - latest sink front / buf / lane / trk (ns)
      - 3.338 / 3.332 / 3.299 / 3.333
-     - 3.254 / 3.681 / about 3.28 / 3.295
+     - 3.254 / 3.681 / 3.276 / 3.295
    * - ungated clock_control flops (ns)
      - 3.206
      - 3.287
@@ -150,7 +150,7 @@ region::
      - 2.363, 1.501
 
 Only buf loses more than 0.05 ns, through its spare flops' own haul; the other
-regions gain 0.04 to 0.08 ns. The floorplan check passes on the final layout
+regions gain 0.02 to 0.08 ns. The floorplan check passes on the final layout
 with its spare verdicts, and its three spare fault cases (no trk spare flop, a
 cluster in a channel, a stray plain flop) each fail on their own verdict.
 

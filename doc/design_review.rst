@@ -238,8 +238,9 @@ Metal-ECO base
        lane flops and no buf haul enters a channel for a spare.
      - r24: the trunk stayed on met3 and the gates saw their r22 arrivals,
        but a buf spare flop on the north edge ended at 3.707 ns after detailed
-       routing. Spare flops now sit beside a register of their clock, which
-       ``make clock-report`` on the next layout must show
+       routing. Spare flops now sit beside a register of their clock: in r25
+       ``make clock-report`` passes, with every clk_core sink at or below
+       3.406 ns and 0.599 ns across the regions
    * - M4
      - A ctl cluster's flops sit behind a region's gate, so they stop while that
        gate is closed and cannot hold a new ungated enable bit.
@@ -295,7 +296,7 @@ Metal-ECO base
      - medium
      - The trial filled the release 1.1 route database and passed routing, drc
        and lvs. The release layout is judged by the same checks.
-     - sign-off's routing, drc and lvs on r23
+     - sign-off's routing, drc and lvs on r23, and on r25's final layout
    * - M12
      - A spare input joined to a long net can break the antenna rule, and a
        metal-only change cannot add a diode.

@@ -46,9 +46,12 @@ The block's clocks are propagated inside it, from each clock pin to the clock
 pins of its flops and SRAMs. The top balances its own clock tree against these
 arrivals. They are rising-edge late arrivals with extracted parasitics, from
 ``make clock-report`` at ss and ``make clock-report-ff`` at ff on the final
-layout of r22 (release 1.1). They include the SDC's 5% late derate. Without it
-the latest clk_core sink at ss arrives at 3.179 ns, against 3.338 ns with it
-(``clk_core_insertion_underated_ns`` of the clock report).
+layout of r25, the layout of the committed views, with spare cells and decap.
+They include the SDC's 5% late derate. Without it the latest clk_core sink at
+ss arrives at 3.244 ns, against 3.406 ns with it
+(``clk_core_insertion_underated_ns`` of the clock report). Release 1.1's
+layout (r22) ended 0.02 to 0.16 ns earlier at ss; its figures are in the run
+record of r25.
 
 .. list-table::
    :header-rows: 1
@@ -58,41 +61,44 @@ the latest clk_core sink at ss arrives at 3.179 ns, against 3.338 ns with it
      - latest at ss (ns)
      - earliest at ff (ns)
      - latest at ff (ns)
-   * - clk_core, front region (2,171)
-     - 2.829
-     - 3.338
-     - 1.041
-     - 1.225
-   * - clk_core, buf region (437)
-     - 2.819
-     - 3.332
-     - 1.042
-     - 1.249
-   * - clk_core, lane region (2,416)
-     - 2.924
-     - 3.299
-     - 1.093
-     - 1.237
-   * - clk_core, trk region (2,867)
-     - 2.976
-     - 3.333
-     - 1.117
-     - 1.248
+   * - clk_core, front region (2,209)
+     - 2.807
+     - 3.360
+     - 1.033
+     - 1.243
+   * - clk_core, buf region (439)
+     - 2.860
+     - 3.406
+     - 1.061
+     - 1.282
+   * - clk_core, lane region (2,466)
+     - 2.965
+     - 3.371
+     - 1.106
+     - 1.269
+   * - clk_core, trk region (2,907)
+     - 3.037
+     - 3.401
+     - 1.140
+     - 1.281
    * - clk_core, ungated clock_control flops (21)
-     - 3.113
-     - 3.206
-     - 1.114
-     - 1.155
-   * - clk_adc (836)
-     - 2.207
-     - 2.388
-     - 0.797
-     - 0.872
-   * - clk_fab (165)
-     - 1.435
-     - 1.481
-     - 0.549
-     - 0.567
+     - 3.235
+     - 3.369
+     - 1.152
+     - 1.236
+   * - clk_adc (844)
+     - 2.157
+     - 2.389
+     - 0.771
+     - 0.871
+   * - clk_fab (173)
+     - 1.440
+     - 1.508
+     - 0.550
+     - 0.578
+
+The counts include the spare flops, which hang on their region's gate (or on
+the clk_adc gate and the clk_fab tree) like any register.
 
 The AHB-Lite, result and scan budgets below count from the mean register clock
 arrival of their clock, so the top times those ports against a clock that
@@ -221,7 +227,7 @@ built.
      - the constraints of each mode, written back after reading the mode's SDC
        on the final layout with all three corners
 
-On the final layout of r22 the abstract has the block's 273 ports. VPWR and VGND
+On the final layout of r25 the abstract has the block's 273 ports. VPWR and VGND
 are its only supply pins and are drawn as the layout's met5 straps.
 The obstructions are the layout's shapes widened by ten track pitches and
 merged, so met5 is one obstruction over the straps. The floorplan's met1 to met3
@@ -272,6 +278,13 @@ rewires spare cells in metal and vias alone:
    synthesized from the changed RTL, so that equiv proves the new layout
    against it; a change that keeps the function is proved against the
    release's netlist.
+
+On release 1.2's layout the stage routed a change that joins only a spare's
+output, but stopped on a change that takes a spare input off its tie net: the
+router's first iteration, the only one the stage runs, left shorts around the
+rerouted tie net (runs/eco_release_trial.rst). Such a change therefore needs
+more router iterations under watch, or a placement ECO, until the stage mends
+its own markers.
 
 Spare flops hang on a region's gated clock and stay off the scan chains, so a
 used spare flop and the logic behind it are not scan-tested. The floorplan

@@ -228,6 +228,24 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - not global-routed (incremental route of 2 and 3 nets)
      - 0 router violations; drc and lvs not run
      - clock untouched
+   * - :doc:`r25_layout`
+     - 88e8adf (views committed after it)
+     - release 1.2 layout: spare flops beside a register of their clock, from r22's scan database; sign-off on its results: 30 checks pass, record fails (excepted endpoints 8,024 against 8,076) and is renewed by a ``--only exceptions --record`` run; every own check passes (the spare fault cases on the current Makefile's text)
+     - +0.386 extracted (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 221 before repair (met2 157), 190 after
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - regions 3.36 to 3.41 ns, 0.599 ns across, ungated flops up to 3.369 ns; latest sink 3.406 ns, 0.094 ns inside 3.5 ns
+   * - :doc:`eco_release_trial`
+     - 88e8adf, change lists on branch eco-trial-1.2
+     - metal-only ECO stage on r25's final database: a spare buffer ahead of a flop stopped on a short that the router's first iteration left; a spare NOR2 in place of the core reset synchronizer's tie passed frozen (0 changes), equiv, structure, crossings, routing, antenna, slack and lvs; the missing, used and distant stops each seen
+     - +0.386 extracted (sign-off, as r25)
+     - 0
+     - +0.066 (sign-off)
+     - not global-routed (incremental route of 2 nets)
+     - 0 router violations, LVS clean; drc not run
+     - clock untouched
 
 From r06 on, slack is with propagated clocks, and r07 gives it at global route
 before extraction. r01 used the LEF's wire RC at every corner, which was optimistic. r02 and later

@@ -5,7 +5,7 @@ maluku_fsi,bench_idle_start_ns,3.27381e+06
 maluku_fsi,cell_area_um2,702959
 maluku_fsi,core_area_um2,7.79354e+06
 maluku_fsi,die_area_um2,7.91452e+06
-maluku_fsi,excepted_endpoints,8076
+maluku_fsi,excepted_endpoints,8024
 maluku_fsi,exceptions,12
 maluku_fsi,hold_slack_ns,0.046019
 maluku_fsi,max_delays_ns,13.333

@@ -23,20 +23,32 @@ ns across the regions and the gates at 0.597 to 0.716 ns
 ([runs/r22_trunk_report.rst](runs/r22_trunk_report.rst)). signoff/pending is
 empty.
 
-Release 1.2, a base for metal-only ECOs, is in progress and not yet signed off.
-Its layout adds 78 spare-cell clusters (1,160 cells, 1.70% of the other
-standard-cell area) off the SRAM channels, decap beside every clock cell and
-in every other free site, and a metal-only ECO stage
-([doc/plan.rst](doc/plan.rst), sections "Spare cells" and "Decap and fill";
-[eco/README.md](eco/README.md), [runs/eco_development.rst](runs/eco_development.rst)).
-Two layouts have been routed so far, and both missed the 3.5 ns clk_core
-insertion limit through the spare flops' clock. In r23 buf spare flops at the
-channel mouths pushed the trunk onto met1 (3.903 ns,
-[runs/r23_spares_trial.rst](runs/r23_spares_trial.rst)); in r24 the trunk held
-its met3 track, but a buf spare flop on the stack's north edge ended at 3.707 ns
-([runs/r24_spares_trial.rst](runs/r24_spares_trial.rst)). Spare flops now sit
-beside a register of their own clock; that layout has not been routed yet.
-Until release 1.2 passes, release 1.1 is the release.
+Release 1.2, a base for metal-only ECOs, is built and not yet released. Its
+layout, r25, adds 78 spare-cell clusters (1,160 cells with their ties, 11,156
+um2, 1.70% of the other standard-cell area) off the SRAM channels, 336,778 decap
+cells (about 14.2 nF by a gate-area estimate, 12.3 pF of it beside the clock
+cells), and a metal-only ECO stage (`make eco-metal`, [eco/README.md](eco/README.md);
+[doc/plan.rst](doc/plan.rst), sections "Spare cells" and "Decap and fill").
+On r25's results, sign-off passed 30 checks and failed only record, whose
+excepted endpoints moved from 8,076 to 8,024 (antenna diode pins, no register),
+and `--only exceptions --record` renewed that figure in runs/signoff.csv;
+every own check passed. The views under `views/` are r25's
+([runs/r25_layout.rst](runs/r25_layout.rst)). The clock
+report passes with the least room of any release: the latest clk_core sink
+ends at 3.406 ns, 0.094 ns inside the 3.5 ns limit, and the regions span 0.599
+ns against 0.6 ns. Buf, lane and trk end about 0.07 ns later than in r22: more
+nets run beside and across the trunk, whose capacitance rose from 0.336 to
+0.373 pF, which brings the gates' clock 0.03 to 0.05 ns later, and the trees
+carry the spare flops. The closing `make signoff` from a clean clone and the `--release`
+run have not been made, so release 1.1 is the release until they pass. On r25's
+database the ECO stage put a spare NOR2 in place of a tie cell's output, and
+sign-off's frozen (0 changes to base layers, pins and outline), equiv,
+structure, crossings, routing, antenna, slack and lvs passed on the result; a
+spare buffer ahead of a flop failed in the stage
+([runs/eco_release_trial.rst](runs/eco_release_trial.rst)). The two earlier
+layouts missed the clock through the spare flops' clock (r23 at 3.903 ns, r24
+at 3.707 ns; [runs/r23_spares_trial.rst](runs/r23_spares_trial.rst),
+[runs/r24_spares_trial.rst](runs/r24_spares_trial.rst)).
 
 Release 1.1 closed release 1.0's one missed target at its cause. Balancing had
 put a delay cell on the latest branch of every region, and the trunk's two
@@ -84,6 +96,26 @@ release run on its results; [runs/README.rst](runs/README.rst) lists every run.
 | hand-off views equal to the committed ones | LEF equal, Liberty within 1% | rebuilt passes 4 of 4: the LEF and the three Liberty files that r22 built equal the committed ones byte for byte | r22 |
 
 Release 1.0's figures (r18 at fd44629) are in [runs/r18_closing.rst](runs/r18_closing.rst).
+r25's figures, the layout meant for release 1.2, are in
+[runs/r25_layout.rst](runs/r25_layout.rst). Where they differ from the table:
+clk_core latest sinks 3.360 / 3.406 / 3.371 / 3.401 ns with 0.094 ns of margin,
+0.599 ns across the regions, gates at 0.642 / 0.733 / 0.757 / 0.757 ns, setup
++0.386 ns and hold +0.066 ns, 127.0 mW, an idle ratio of 2.59%, 0.696% of IR
+drop, 46.73% utilization on the final layout with fill and decap left out, and
+clock pin slew 121.9 ps at tt.
+
+Known weaknesses of the release 1.2 layout and its ECO stage:
+
+- The skew across the clk_core regions is 0.599 ns against 0.6 ns. The trunk's
+  neighbouring met3 tracks are not kept free, so its load follows the routing
+  around it (0.336 pF in r22, 0.373 pF in r25).
+- The ECO stage runs only the router's first iteration. On r25 a change that
+  takes a spare input off its tie net failed on a short that iteration left
+  ([runs/eco_release_trial.rst](runs/eco_release_trial.rst)), so such a change,
+  nearly every real one, is not yet possible in metal alone with this stage.
+- The buf clock has two spare flops, and buf channel logic is 750 um or more
+  from a spare gate; the spare reach has no bar.
+- A used spare flop is not scan-tested.
 
 ## RTL freeze
 
@@ -152,9 +184,9 @@ minutes side by side, 4.7 hours in all on 15 cores. Its log is
 [runs/r22_signoff_run.txt](runs/r22_signoff_run.txt). At these pinned thread
 counts the flow repeats exactly: r18's databases, netlist, views and picture
 equal r17's byte for byte, and r22's views and picture equal r21's.
-With the decap fill of release 1.2, sign-off's drc and lvs took 42 and 54
-minutes on a filled copy of r22's layout ([runs/r23_spares_trial.rst](runs/r23_spares_trial.rst)),
-so the sign-off command will take about an hour.
+With the decap fill of release 1.2 the sign-off command took 52 minutes on
+r25's results, drc 52 of them and lvs 27 ([runs/r25_layout.rst](runs/r25_layout.rst)),
+so `make signoff` takes about 5.2 hours.
 The route stage extracts its own database three times, each time in two
 sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
 measures.

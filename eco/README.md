@@ -105,3 +105,15 @@ signoff run signoff/maluku_fsi_eco.toml -D eco=NAME --only frozen,equiv,structur
 `make eco-metal-cases` runs the stage on `tests/cases/missing_spare.txt`, which
 names a spare that the layout does not hold, and passes only if the stage stops
 on it before routing.
+
+## Known limit
+
+A spare input that leaves its tie net shortens the tie net, which is then
+routed again with the new nets. On release 1.2's layout (r25), where decap
+fills every free site, the router's first iteration left shorts around the
+rerouted tie net of `spare_fab_01` for a spare buffer ahead of a flop, and the
+stage stopped on a short against VGND. A change that joins only a spare's
+output (a tied spare in place of a tie cell) routed clean. Until the stage can
+mend its own markers, a change that uses spare inputs may fail here and then
+needs more router iterations under watch, or a placement ECO
+(runs/eco_release_trial.rst).

@@ -5,7 +5,8 @@ functional mode. They are generated files: `make views` writes them into
 build/flow/views_out/ from the final database and its extracted parasitics, and
 they are copied here after every change to the layout. Sign-off compares each
 one with the file just built (`[[rebuilt]]` in signoff/maluku_fsi.toml). The
-files here were written from the final layout of r21 (commit 1e2d599).
+files here were written from the final layout of r25 (commit 88e8adf), the
+layout with spare cells and decap that is meant for release 1.2.
 
 | file | view |
 |---|---|

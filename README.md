@@ -116,6 +116,10 @@ Known weaknesses of the release 1.2 layout and its ECO stage:
 - The buf clock has two spare flops, and buf channel logic is 750 um or more
   from a spare gate; the spare reach has no bar.
 - A used spare flop is not scan-tested.
+- The full global route overflows in 221 gcells (met2 157), against r22's 219
+  (met2 151): 2 more, all inside the sweep SRAM channels and along SRAM edges,
+  where no spare or decap cell lies. The aim of no growth is missed by those 2;
+  detailed routing clears them, as in every release.
 
 ## RTL freeze
 

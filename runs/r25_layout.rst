@@ -8,7 +8,7 @@ not changed since 88e8adf (the one later Makefile change is the text that a
 spare fault case greps for). Stages ran on eight threads, routing on twelve.
 The route stage was stopped once in detailed routing and started again from
 the unchanged global route database; it then took 128 minutes (03:09 to 05:17
-UTC), and the final stage 8.
+UTC), and the final stage with the stream 2.
 
 Spares and clock stages
 -----------------------

@@ -49,6 +49,18 @@ r22 the same kind of change passed, with fewer nets around the spare. Every
 change that uses a spare's inputs, which is nearly every real change, meets the
 same step.
 
+A trial of the stage with more router iterations (branch ``eco-trial-1.2``,
+0a51891, not merged) took the non-default rules off the 20 clock nets that hold
+them for the route, so that the router holds their wide wires to the LEF's
+spacing as sign-off's routing check does, and ran eight iterations. Iteration
+0 then left 17 to 51 markers, against 180 with the rules on, most of those on
+the trunk. Besides the usual stop before iteration 0, the router stopped twice
+in iteration 1 on RESET_B pins of two more reset nets (DRT-1231), each stop
+costing a new pin access of about 7 minutes. Iterations 1 to 7 then held at 14 markers, 7 of them between
+the rerouted tie net ``spare_fab_01_lo`` and ``scan_in_buffered_7`` or
+``net15636``. The trial was stopped by hand in the stage's second round, after
+44 minutes. More iterations alone do not clear the tie net's neighbourhood.
+
 Spare NOR2 in place of a tie cell's output
 ------------------------------------------
 

@@ -47,8 +47,10 @@ module ahb_slave (
   // DATA PHASE
   // A transfer taken just after rst_fab_n can find the bridge still busy with an
   // access from before the reset. It is launched once that one is acknowledged.
+  // A launched transfer whose acknowledge arrives on the edge that first sees
+  // the core reset still ends with ERROR, since the acknowledge may be the reset's.
   assign request = pending_q & ~busy & ~core_reset_fab;
-  assign waiting = pending_q | (wait_q & busy);
+  assign waiting = pending_q | (wait_q & (busy | core_reset_fab));
   assign abort   = waiting & core_reset_fab;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -65,11 +67,13 @@ module ahb_slave (
     end
   end
 
-  // The read data is sampled on every edge while the acknowledge is due. The last
-  // sample is taken a full clk_fab cycle after the acknowledge reached the first
-  // synchronizer stage, when the data held on the core side has settled.
+  // The read data is sampled on every edge while the bridge is busy. The last
+  // sample is taken two clk_fab cycles after the acknowledge reached the first
+  // synchronizer stage, when the data held on the core side has settled. The
+  // enable does not use the flops that rst_fab_n clears, so that the reset never
+  // leaves a partly loaded word.
   always_ff @(posedge clock) begin
-    if (wait_q & busy) begin
+    if (busy) begin
       read_data_q <= read_data;
     end
   end

@@ -39,6 +39,9 @@ module host_bridge (
   // FAB SIDE
   // Neither the toggle nor the held access sees rst_fab_n, so an access in flight
   // during that reset completes on the core side and is acknowledged as usual.
+  // The request can fall at any time under rst_fab_n, so the toggle is the only
+  // flop that samples it. The held access follows the slave while the bridge is
+  // idle and is whole at every launch.
   always_ff @(posedge clock_fab) begin
     if (core_reset_fab) begin
       request_toggle_q <= 1'b0;
@@ -48,14 +51,17 @@ module host_bridge (
   end
 
   always_ff @(posedge clock_fab) begin
-    if (fab_request) begin
+    if (!fab_busy) begin
       held_write_q   <= fab_write;
       held_address_q <= fab_address;
       held_data_q    <= fab_write_data;
     end
   end
 
+  // Three stages, one more than the core reset synchronizer, so that an
+  // acknowledge cleared by rst_core_n never arrives before the reset itself.
   sync_bit #(
+    .STAGES    (3),
     .USE_RESET (1'b0)
   ) u_sync_ack (
     .clock     (clock_fab),

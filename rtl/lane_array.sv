@@ -59,6 +59,7 @@ module lane_array #(
   logic        read_enable_q;
   logic [8:0]  read_address_q;
   logic [1:0]  set_release_q;
+  logic        released_q;                // the drained set has been seen free
   logic [15:0] pair_seq_q;
   logic        results_valid_q;
   logic        unmoved_q;
@@ -141,6 +142,7 @@ module lane_array #(
       state_q       <= IDLE;
       set_q         <= 1'b0;
       set_release_q <= 2'b00;
+      released_q    <= 1'b0;
       pair_seq_q    <= 16'd0;
     end else begin
       case (state_q)
@@ -161,10 +163,16 @@ module lane_array #(
           if (pair_done) begin
             state_q              <= DRAIN;
             set_release_q[set_q] <= ~set_release_q[set_q];
+            released_q           <= 1'b0;
           end
         end
+        // While results are held back, a trigger can record a whole new pair into
+        // the released set, so the set is waited for only until it is seen free once.
         DRAIN: begin
-          if (!set_full[set_q] && !unmoved_q && !results_valid_q && !tracker_busy) begin
+          if (!set_full[set_q]) begin
+            released_q <= 1'b1;
+          end
+          if ((released_q || !set_full[set_q]) && !unmoved_q && !results_valid_q && !tracker_busy) begin
             state_q <= IDLE;
           end
         end

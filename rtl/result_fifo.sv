@@ -119,7 +119,10 @@ module result_fifo (
     .data_out (write_gray_sync)
   );
 
-  assign pop              = res_valid_q & res_ready;
+  // The synchronized core reset holds res_valid low from the edge at which it
+  // arrives, as it does the AHB side.
+  assign res_valid        = res_valid_q & ~core_reset_fab;
+  assign pop              = res_valid & res_ready;
   assign read_binary_next = read_binary_q + {3'd0, pop};
   assign read_gray_next   = binary_to_gray(read_binary_next);
   assign valid_next       = ~core_reset_fab & (read_gray_next != write_gray_sync);
@@ -136,12 +139,11 @@ module result_fifo (
     end
   end
 
-  always_ff @(posedge clock_read or negedge reset_fab_n) begin
-    if (!reset_fab_n) begin
-      res_valid_q <= 1'b0;
-    end else begin
-      res_valid_q <= valid_next;
-    end
+  // rst_fab_n is sampled here rather than clearing the flag at once. The flag
+  // feeds the pop, and an asynchronous clear inside an edge's setup window could
+  // then move the read pointers' bits apart.
+  always_ff @(posedge clock_read) begin
+    res_valid_q <= valid_next & reset_fab_n;
   end
 
   always_ff @(posedge clock_read) begin
@@ -150,7 +152,6 @@ module result_fifo (
     end
   end
 
-  assign res_valid = res_valid_q;
-  assign res_data  = res_data_q;
+  assign res_data = res_data_q;
 
 endmodule

@@ -12,12 +12,11 @@ module adc_capture (
   logic        frame_q;
   logic [83:0] sample_q;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      frame_q <= 1'b0;
-    end else begin
-      frame_q <= adc_frame;
-    end
+  // The reset is sampled rather than clearing the flag at once. The flag feeds the
+  // FIFO writes, and an asynchronous clear inside an edge's setup window could move
+  // a write pointer, which this reset leaves alone, by more than one step.
+  always_ff @(posedge clock) begin
+    frame_q <= adc_frame & reset_n;
   end
 
   always_ff @(posedge clock) begin

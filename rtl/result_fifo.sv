@@ -31,10 +31,12 @@ module result_fifo (
   logic [15:0] result_count_q;
 
   logic [3:0]  write_gray_sync;
-  logic [3:0]  read_binary_q;
   logic [3:0]  read_gray_q;
-  logic [3:0]  read_binary_next;
+  logic [3:0]  read_step;                 // the one Gray bit that a pop flips
+  (* keep *)
+  logic [3:0]  read_flip;
   logic [3:0]  read_gray_next;
+  logic [3:0]  read_binary_next;
   logic        pop;
   logic        valid_next;
   logic        load;
@@ -121,29 +123,47 @@ module result_fifo (
 
   // The synchronized core reset holds res_valid low from the edge at which it
   // arrives, as it does the AHB side.
-  assign res_valid        = res_valid_q & ~core_reset_fab;
-  assign pop              = res_valid & res_ready;
-  assign read_binary_next = read_binary_q + {3'd0, pop};
-  assign read_gray_next   = binary_to_gray(read_binary_next);
+  assign res_valid = res_valid_q & ~core_reset_fab;
+  assign pop       = res_valid & res_ready;
+
+  // GRAY READ POINTER
+  // rst_fab_n clears res_valid at any time, so the pop can fall inside an edge's
+  // setup window. The pointer is kept in Gray code alone, and a pop reaches only
+  // the one bit it flips, so the pointer moves by a whole step or not at all.
+  always_comb begin
+    read_step = 4'b0000;
+    if (!(^read_gray_q)) begin
+      read_step[0] = 1'b1;
+    end else if (read_gray_q[0]) begin
+      read_step[1] = 1'b1;
+    end else if (read_gray_q[1]) begin
+      read_step[2] = 1'b1;
+    end else begin
+      read_step[3] = 1'b1;
+    end
+  end
+
+  assign read_flip        = read_step & {4{pop}};
+  assign read_gray_next   = read_gray_q ^ read_flip;
+  assign read_binary_next = gray_to_binary(read_gray_next);
   assign valid_next       = ~core_reset_fab & (read_gray_next != write_gray_sync);
   assign load             = valid_next & (~res_valid_q | res_ready);
 
   // The read pointer keeps its place through rst_fab_n
   always_ff @(posedge clock_read) begin
     if (core_reset_fab) begin
-      read_binary_q <= 4'd0;
-      read_gray_q   <= 4'd0;
+      read_gray_q <= 4'd0;
     end else begin
-      read_binary_q <= read_binary_next;
-      read_gray_q   <= read_gray_next;
+      read_gray_q <= read_gray_next;
     end
   end
 
-  // rst_fab_n is sampled here rather than clearing the flag at once. The flag
-  // feeds the pop, and an asynchronous clear inside an edge's setup window could
-  // then move the read pointers' bits apart.
-  always_ff @(posedge clock_read) begin
-    res_valid_q <= valid_next & reset_fab_n;
+  always_ff @(posedge clock_read or negedge reset_fab_n) begin
+    if (!reset_fab_n) begin
+      res_valid_q <= 1'b0;
+    end else begin
+      res_valid_q <= valid_next;
+    end
   end
 
   always_ff @(posedge clock_read) begin

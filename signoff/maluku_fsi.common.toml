@@ -95,28 +95,28 @@ reason = "the trigger has no clock outside the block; a two-flop synchronizer on
 [[crossing]]
 scheme = "synchroniser"
 from = ["adc_gate_enable_q", "u_adc_fifo_*.read_gray_q", "u_adc_fifo_*.write_gray_q", "u_host_bridge.ack_q", "u_host_bridge.request_toggle_q", "u_reg_file.run_q", "u_result_fifo.read_gray_q", "u_result_fifo.write_gray_q"]
-reason = "Gray-coded FIFO pointers, the bridge's request and acknowledge toggles and static levels (RUN, the clk_adc gate enable), each bit through its own two-flop synchronizer"
+reason = "Gray-coded FIFO pointers, the bridge's request and acknowledge toggles and static levels (RUN, the clk_adc gate enable), each bit through its own synchronizer of two flops, or three for the acknowledge and the result FIFO's write pointer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
 to = ["u_clock_control.u_reset_sync_core.stage_q", "u_sync_core_reset_adc.stage_q", "u_sync_core_reset_fab.stage_q"]
-reason = "rst_core_n is asserted asynchronously and released through a two-flop synchronizer in clk_core, and reaches clk_adc and clk_fab only through their own synchronizers"
+reason = "rst_core_n is asserted asynchronously and released through a two-flop synchronizer in clk_core, and acts in clk_adc and clk_fab only through their own two-flop synchronizers. The core-side flops it clears reach clk_fab through the acknowledge and write-pointer synchronizers of three flops, so a cleared value never arrives before the synchronized reset, and clk_adc through the ADC FIFO read pointers and RUN, which change only writes that the synchronized reset then clears"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_adc_n"]
 to = ["u_reset_sync_adc.stage_q", "u_clock_control.u_sync_adc_reset.stage_q"]
-reason = "rst_adc_n is released through a two-flop synchronizer in clk_adc, and reaches clk_core through the clock_control synchronizer on the ungated trunk"
+reason = "rst_adc_n is released through a two-flop synchronizer in clk_adc, and reaches clk_core through the clock_control synchronizer on the ungated trunk. The ADC input register samples it rather than clearing at once, so the FIFO write pointers, which it leaves alone, take whole steps"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_fab_n"]
 to = ["u_clock_control.u_sync_fab_reset.stage_q"]
-reason = "rst_fab_n is timed as a clk_fab input and reaches clk_core only through the clock_control synchronizer, which flushes the result FIFO from the core side"
+reason = "rst_fab_n is timed as a clk_fab input and may be asserted asynchronously. It reaches clk_core only through the clock_control synchronizer, which flushes the result FIFO from the core side. The slave flops it clears feed no flop that keeps its state through the reset but the request toggle, a single flop, so a launch it cuts is whole or absent. The result FIFO's read pointer is kept in Gray code alone, and a pop reaches only the bit it flips, so a pop it cuts moves the pointer by a whole step or not at all"
 
 [[crossing]]
 scheme = "qualified"

@@ -111,7 +111,7 @@ The slave answers word accesses (``ahb_hsize`` = 2) at word addresses
 IDLE and BUSY transfers get a zero-wait OKAY. Every taken transfer crosses to
 clk_core, so its data phase holds ``ahb_hreadyout`` low for several clk_fab cycles
 (typically 6 to 8) until the acknowledge returns. After a write, ``ahb_hrdata`` keeps
-the data of the last read until the next read completes.
+the data of the last read. It can change in the wait states of the next read.
 
 - A transfer with ``ahb_hsize`` other than 2 gets an ERROR response and has no
   effect.
@@ -126,7 +126,8 @@ the data of the last read until the next read completes.
 - Addresses that hold no register read 0, and writes to them or to read-only
   registers are ignored, with OKAY.
 - While ``rst_fab_n`` is asserted, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
-  A transfer at the first clk_fab edge after its release is accepted. If a core-side
+  A transfer whose data phase ``rst_fab_n`` cuts may or may not take effect. A
+  transfer at the first clk_fab edge after its release is accepted. If a core-side
   access started before the reset is still running, the new transfer's data phase
   waits until it has ended.
 
@@ -155,8 +156,9 @@ Registers
      - STATUS
      - RO
      - 0
-     - [0] RUN, [1] a pair is recording, [3:2] set full (set 1, set 0),
-       [4] lanes busy
+     - [0] RUN, [1] a pair is recording, [3:2] the set holds a complete pair,
+       from its last point until the lanes have read it (set 1, set 0), [4] the
+       lanes hold a pair, from taking its set until the tracker has finished it
    * - 0x00C
      - CONFIG
      - RO
@@ -223,7 +225,9 @@ Registers
      - none
      - laser B extended phase of target t, slot s
 
-Counters are 16 bits and wrap. All registers are cleared by ``rst_core_n`` only.
+Counters are 16 bits and wrap. Every register with a reset value is cleared by
+``rst_core_n`` only. The history words keep their contents through every reset,
+except one that the tracker is writing when ``rst_core_n`` falls.
 Unused bits read 0. The counters live in the region that sees their event, so they
 count with every other region's clock stopped. A history word that was never
 written reads whatever the SRAM holds.
@@ -233,7 +237,8 @@ Result stream
 
 A result is transferred at a clk_fab edge where ``res_valid`` and ``res_ready`` are
 both high. ``res_data`` is stable while ``res_valid`` is high and ``res_ready`` low.
-The FIFO holds 8 results.
+Once high, ``res_valid`` stays high until its result is taken, except where a reset
+forces it low. The FIFO holds 8 results.
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +293,21 @@ Requests that meet
        target's results for that pair are discarded either way.
    * - clearing RUN while a pair records
      - the pair is dropped and counted in DROP_STOP, full sets are still processed
-   * - setting RUN
-     - the ADC FIFOs are flushed, and recording starts at the next trigger
+   * - setting RUN (a change from 0 to 1)
+     - the ADC FIFOs are flushed, and recording starts at the next trigger.
+       Writing 1 while RUN is set changes nothing.
    * - a trigger within 4 clk_core cycles of RUN being set or cleared
      - it may or may not be seen (order free)
+   * - a trigger, a RUN clear or rst_adc_n in the cycle in which a pair's last
+       point is written
+     - the pair is full and is processed. A trigger then takes a free set as
+       usual.
+   * - a trigger in the cycle in which the lanes release a set
+     - the released set counts as free for it
    * - rst_fab_n with results in the FIFO
-     - they are dropped and added to DROP_RESULT
+     - they are dropped and added to DROP_RESULT when the reset reaches clk_core.
+       The tracker holds later results until the reset has ended, and they are
+       then delivered.
    * - rst_adc_n while a pair records
      - the pair is dropped and counted in DROP_ADC_RESET
    * - rst_core_n at any time
@@ -309,4 +323,6 @@ for ``rst_fab_n``. While a reset is asserted no port behind it accepts a transfe
 ``res_valid`` is low while ``rst_fab_n`` is asserted, and from the third clk_fab
 edge after ``rst_core_n`` falls until its release has crossed. Results that still
 leave in the first two edges are intact. The ADC bus is ignored while ``rst_adc_n``
-is asserted, and from the third clk_adc edge after ``rst_core_n`` falls.
+is asserted, and from the third clk_adc edge after ``rst_core_n`` falls. Edges are
+counted from the first edge that sees the fall. A fall within a synchronizer's
+setup time and wire delay of an edge may be seen at the next one.

@@ -236,14 +236,16 @@ The lanes take full sets in the order they filled. Clearing ``RUN`` while a pair
 records drops it (``DROP_STOP``). A pair cut by ``rst_adc_n`` is dropped
 (``DROP_ADC_RESET``). A pair cut by ``rst_core_n`` is not counted, because that
 reset clears the counters. Full sets are still processed after ``RUN`` clears.
-Setting ``RUN`` flushes the ADC FIFOs, and recording starts at the next trigger.
+Setting ``RUN`` (a change from 0 to 1) flushes the ADC FIFOs, and recording starts
+at the next trigger. Writing 1 while ``RUN`` is set changes nothing.
 Triggers while ``RUN`` is clear are ignored and not counted.
 
 A trigger is matched to a sample only to within two samples, because of the
 synchronizers. A point is written when sample n+8 of its crossing pops, so a
 crossing up to 11 samples before a trigger is still written after it. The
 testbench keeps reference crossings out of the 16 samples on each side of a
-trigger.
+trigger, counted in sample sets framed on ``adc_data`` from the set on the bus when
+the trigger rises. Where a crossing inside them lands is free.
 
 Passes and throughput
 ---------------------
@@ -261,8 +263,13 @@ lanes, so it lasts 1,024 cycles. The next pass's frequency words are loaded from
 the target table during the current pass, and results move to a result register
 per lane at the end of the pass, so passes run back to back with at most 16 idle
 cycles between them. That gives at most 44 x 1,040 = 45,760 cycles a pair against
-the 46,000-cycle limit (1.5 kHz sweeps leave 50,000). A pass waits only when the
-tracker has not yet taken the previous pass's results.
+the 46,000-cycle limit (1.5 kHz sweeps leave 50,000). A finished pass's sums move
+into the result registers once the tracker has taken the pass before, and wait in
+the lanes until then. A pass starts only once the tracker has taken the pass two
+before it. The tracker takes a pass when it starts the CORDIC on the pass's last
+lane. The next pair's first pass starts once the tracker has finished the pair
+before, about 105 idle cycles after its last pass with 6 lanes and 197 with 8 when
+results are not held back.
 
 ``seq`` counts the pairs that the lanes have started since ``rst_core_n``. The pair
 being processed carries the value before the increment (the first pair is 0).
@@ -286,9 +293,10 @@ result, history writes and centre updates. The flag clears when the lanes start 
 next pair, which then uses the new entry for both lasers. A host write in the same
 cycle as a pair start leaves the flag set.
 
-When the tracker cannot write a result (result FIFO full), it stops; the lanes stop
-after their current pass, and full sets wait. New triggers then find no free set and
-are dropped, so back-pressure never corrupts a sweep.
+When the tracker cannot write a result (result FIFO full), it stops, and the lanes
+stop by the rule in Passes and throughput. A set is released once its last pass has
+been read, even while its results wait, so a trigger during a stall can record into
+it. Back-pressure never corrupts a sweep.
 
 Clocks and modes
 ----------------
@@ -411,7 +419,9 @@ What each reset alone does:
   target table, valid bits, ``RUN``) and flushes the ADC FIFOs, the result FIFO and
   the bridge. The reset reaches clk_fab through a synchronizer, so from the third
   clk_fab edge after it falls until two to three edges after it rises, AHB
-  accesses get an ERROR response and ``res_valid`` is low. An access whose address
+  accesses get an ERROR response and ``res_valid`` is low. Edges are counted from
+  the first edge that sees the fall. A fall within a synchronizer's setup time and
+  wire delay of an edge may be seen at the next one. An access whose address
   phase is at the fourth clk_fab edge after the release, or later, is carried
   out.
 - ``rst_fab_n`` resets the AHB slave and flushes the result FIFO, and the results

@@ -109,8 +109,9 @@ The slave answers word accesses (``ahb_hsize`` = 2) at word addresses
 (``ahb_haddr[1:0]`` is ignored). A transfer is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are high at a clk_fab edge.
 IDLE and BUSY transfers get a zero-wait OKAY. Every taken transfer crosses to
-clk_core, so its data phase holds ``ahb_hreadyout`` low for several clk_fab cycles
-(typically 6 to 8) until the acknowledge returns. After a write, ``ahb_hrdata`` keeps
+clk_core, so its data phase holds ``ahb_hreadyout`` low until the acknowledge
+returns, for 6 or 7 clk_fab cycles for a register and 7 to 9 for a history word (9
+when the tracker holds the history port). After a write, ``ahb_hrdata`` keeps
 the data of the last read. It can change in the wait states of the next read.
 
 - A transfer with ``ahb_hsize`` other than 2 gets an ERROR response and has no

@@ -400,16 +400,25 @@ acts. A shared FIFO or handshake is kept consistent as follows:
   drains the FIFO by setting its read pointer to the synchronized write pointer.
 - The read pointer of the result FIFO is cleared only by ``rst_core_n``,
   synchronized into clk_fab. ``rst_fab_n`` forces ``res_valid`` low and leaves the
-  pointer. In clk_core, the synchronized ``rst_fab_n`` holds the trk gate open, adds
+  pointer. The pointer is kept in Gray code alone, and a pop reaches only the bit
+  it flips, so a pop that ``rst_fab_n`` cuts inside an edge's setup window moves
+  the pointer by a whole step or not at all. In clk_core, the synchronized ``rst_fab_n`` holds the trk gate open, adds
   the FIFO's occupancy to ``DROP_RESULT`` and empties the FIFO by setting the write
   pointer to the synchronized read pointer.
 - The bridge's fab-side request toggle and its held address, data and direction are
   not reset by ``rst_fab_n``. A core-side access in progress completes, and its
   acknowledge is taken without effect on the reset AHB slave. The held address and
-  data have no reset at all and change only when a new request is launched.
-- The result FIFO's write pointer crosses into clk_fab through three flops, one
-  more than the ``rst_core_n`` synchronizer, so a pointer cleared by ``rst_core_n``
-  is never seen before the synchronized reset holds ``res_valid`` low.
+  data have no reset at all. They follow the slave while the bridge is idle and
+  stay fixed from a launch until its acknowledge. The toggle is the only flop that
+  samples the launch request, so a launch that ``rst_fab_n`` cuts is whole or
+  absent.
+- The acknowledge toggle and the result FIFO's write pointer cross into clk_fab
+  through three flops, one more than the ``rst_core_n`` synchronizer, so a value
+  cleared by ``rst_core_n`` is never seen before the synchronized reset. A transfer
+  whose acknowledge arrives on the edge that first sees the reset still ends with
+  ERROR, and the synchronized reset holds ``res_valid`` low from that edge.
+- The ADC input register samples ``rst_adc_n`` rather than clearing at once, so the
+  FIFO write pointers, which that reset leaves alone, take whole steps.
 
 What each reset alone does:
 
@@ -437,7 +446,8 @@ Minimum reset lengths, with all three clocks running:
      - minimum
    * - rst_core_n
      - synchronizer into clk_adc (3 edges) and clear (1), synchronizer into
-       clk_fab (3 edges) and clear (1), own synchronizer
+       clk_fab (3 edges) and clear (1), acknowledge and write pointer settled in
+       clk_fab through three flops (4), own synchronizer
      - 6 clk_adc cycles (150 ns)
    * - rst_adc_n
      - own synchronizer, synchronizer into clk_core (3), gate open (2), write

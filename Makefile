@@ -29,7 +29,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: signoff synth floorplan place trunk scan spares cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
-.PHONY: fab-reset-gate
+.PHONY: fab-reset-gate fab-reset-gate-cases
 
 .PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases
 
@@ -261,9 +261,13 @@ four-state-cases:
 
 # The clk_fab side with the bridge and the result FIFO, synthesized from rtl/
 # and simulated with a unit delay per cell, with rst_fab_n falling inside the
-# setup window of a launch edge and of a pop edge.
+# setup window of a launch edge and of a pop edge. The same on a copy whose
+# slave and FIFO clear their flags with rst_fab_n at once must fail.
 fab-reset-gate:
 	scripts/fab_reset_gate_sim.sh
+
+fab-reset-gate-cases:
+	tests/cases/fab_reset_async_clear.sh
 
 # The region clock testbench on a copy of the RTL whose front gate enable is
 # tied to 1 must fail on the front region's clock edges in the idle window.

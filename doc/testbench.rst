@@ -285,7 +285,7 @@ so do the results of the pair that follows.
 Other simulations
 -----------------
 
-Three testbenches of their own check what the main testbench does not.
+Four testbenches of their own check what the main testbench does not.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +312,18 @@ Three testbenches of their own check what the main testbench does not.
      - The main testbench's workload run, in which no region gate gives a clock
        edge in the idle window. A copy of the RTL with the front gate's enable tied
        to 1 must fail (``make region-clock-cases``).
+   * - ``tb/fab_reset_gate_tb.sv``
+     - ``make fab-reset-gate`` (Icarus, netlist)
+     - The AHB slave, the bridge and the result FIFO (``tb/fab_reset_top.sv``)
+       are synthesized into sky130_fd_sc_hd cells and simulated with 0.1 ns per
+       cell and 0.6 ns per flop. ``rst_fab_n`` falls at every 0.1 ns step before
+       the edge that launches a write and before the edge that takes the eighth
+       result. The core side must carry out nothing or exactly that write, and
+       every result must be delivered once or counted in DROP_RESULT. The launch
+       sweep is repeated with the request toggle's clock ahead of the other
+       flops, up to the largest lead that meets hold. A copy of the RTL whose
+       slave and FIFO clear their flags with ``rst_fab_n`` at once must fail
+       both sweeps (``make fab-reset-gate-cases``).
 
 A missing ``rst_fab_n`` alone is not caught by the four-state run, because the
 synchronized ``rst_core_n`` also clears the AHB slave's control flops and

@@ -37,6 +37,8 @@ step signoff-function signoff_step build/signoff-ci --only lock,design,bench,cov
 
 step four-state make four-state
 step four-state-bad-input make four-state-cases
+step fab-reset-gate make fab-reset-gate
+step fab-reset-gate-bad-input make fab-reset-gate-cases
 step region-clock-bad-input env TB_MODELS=build/signoff-ci/bench/models.sv make region-clock-cases
 
 # FLOW THROUGH GLOBAL PLACEMENT

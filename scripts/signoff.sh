@@ -52,6 +52,8 @@ step shift make shift-sim
 step shift_bad_input make shift-sim-cases
 step four_state make four-state
 step four_state_bad_input make four-state-cases
+step fab_reset_gate make fab-reset-gate
+step fab_reset_gate_bad_input make fab-reset-gate-cases
 step idle_power make idle-power
 step idle_power_bad_input make idle-power-cases
 step trunk_report make trunk-report

@@ -321,9 +321,10 @@ Resets
 The minimum length of each reset, with all three clocks running, is 6 clk_adc
 cycles (150 ns) for ``rst_core_n`` and ``rst_adc_n`` and 10 clk_fab cycles (200 ns)
 for ``rst_fab_n``. While a reset is asserted no port behind it accepts a transfer:
-``res_valid`` is low while ``rst_fab_n`` is asserted, and from the third clk_fab
-edge after ``rst_core_n`` falls until its release has crossed. Results that still
-leave in the first two edges are intact. The ADC bus is ignored while ``rst_adc_n``
+``res_valid`` is low from the second clk_fab edge after ``rst_fab_n`` falls until
+its release, and from the third clk_fab edge after ``rst_core_n`` falls until its
+release has crossed. A result that still leaves before these edges is intact and
+is not counted as flushed. The ADC bus is ignored while ``rst_adc_n``
 is asserted, and from the third clk_adc edge after ``rst_core_n`` falls. Edges are
 counted from the first edge that sees the fall. A fall within a synchronizer's
 setup time and wire delay of an edge may be seen at the next one.

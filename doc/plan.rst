@@ -399,10 +399,11 @@ acts. A shared FIFO or handshake is kept consistent as follows:
   into clk_adc. ``rst_adc_n`` stops writes but leaves the pointer, and the read side
   drains the FIFO by setting its read pointer to the synchronized write pointer.
 - The read pointer of the result FIFO is cleared only by ``rst_core_n``,
-  synchronized into clk_fab. ``rst_fab_n`` forces ``res_valid`` low and leaves the
-  pointer. The pointer is kept in Gray code alone, and a pop reaches only the bit
-  it flips, so a pop that ``rst_fab_n`` cuts inside an edge's setup window moves
-  the pointer by a whole step or not at all. In clk_core, the synchronized ``rst_fab_n`` holds the trk gate open, adds
+  synchronized into clk_fab. ``rst_fab_n`` holds ``res_valid`` low from the second
+  clk_fab edge after it falls and leaves the pointer. The flag behind ``res_valid``
+  samples the reset, so the sink and the pointer see the same ``res_valid`` at
+  every edge. The pointer is kept in Gray code alone, and a pop reaches only the
+  bit it flips. In clk_core, the synchronized ``rst_fab_n`` holds the trk gate open, adds
   the FIFO's occupancy to ``DROP_RESULT`` and empties the FIFO by setting the write
   pointer to the synchronized read pointer.
 - The bridge's fab-side request toggle and its held address, data and direction are

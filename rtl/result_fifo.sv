@@ -127,9 +127,9 @@ module result_fifo (
   assign pop       = res_valid & res_ready;
 
   // GRAY READ POINTER
-  // rst_fab_n clears res_valid at any time, so the pop can fall inside an edge's
-  // setup window. The pointer is kept in Gray code alone, and a pop reaches only
-  // the one bit it flips, so the pointer moves by a whole step or not at all.
+  // The pointer is kept in Gray code alone, and a pop reaches only the one bit it
+  // flips, so a res_ready that changes inside an edge's setup window moves the
+  // pointer by a whole step or not at all.
   always_comb begin
     read_step = 4'b0000;
     if (!(^read_gray_q)) begin
@@ -158,12 +158,11 @@ module result_fifo (
     end
   end
 
-  always_ff @(posedge clock_read or negedge reset_fab_n) begin
-    if (!reset_fab_n) begin
-      res_valid_q <= 1'b0;
-    end else begin
-      res_valid_q <= valid_next;
-    end
+  // rst_fab_n is sampled rather than clearing the flag at once. The flag gives
+  // both res_valid and the pop, so the sink and the read pointer see the same
+  // value at every edge and each result is either taken or counted as flushed.
+  always_ff @(posedge clock_read) begin
+    res_valid_q <= valid_next & reset_fab_n;
   end
 
   always_ff @(posedge clock_read) begin

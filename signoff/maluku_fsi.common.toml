@@ -116,7 +116,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_fab_n"]
 to = ["u_clock_control.u_sync_fab_reset.stage_q"]
-reason = "rst_fab_n is timed as a clk_fab input and may be asserted asynchronously. It reaches clk_core only through the clock_control synchronizer, which flushes the result FIFO from the core side. The slave flops it clears feed no flop that keeps its state through the reset but the request toggle, a single flop, so a launch it cuts is whole or absent. The result FIFO's read pointer is kept in Gray code alone, and a pop reaches only the bit it flips, so a pop it cuts moves the pointer by a whole step or not at all"
+reason = "rst_fab_n is timed as a clk_fab input and may be asserted asynchronously. It reaches clk_core only through the clock_control synchronizer, which flushes the result FIFO from the core side. The slave flops it clears feed no flop that keeps its state through the reset but the request toggle, a single flop, so a launch it cuts is whole or absent. The result FIFO samples it into the valid flag that gives both res_valid and the pop"
 
 [[crossing]]
 scheme = "qualified"

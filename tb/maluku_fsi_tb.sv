@@ -491,6 +491,7 @@ module maluku_fsi_tb;
   int skip_allowance = 0;
   int skipped_count = 0;
   int core_low_edges = 0;
+  int fab_low_edges = 0;
   int core_high_edges = 1000;
   bit stall_valid = 1'b0;
   logic [63:0] stall_data = '0;
@@ -590,6 +591,7 @@ module maluku_fsi_tb;
   endfunction
 
   always @(posedge clk_fab) begin
+    fab_low_edges = rst_fab_n ? 0 : fab_low_edges + 1;
     if (!rst_core_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -600,7 +602,7 @@ module maluku_fsi_tb;
       core_high_edges++;
     end
     if (stream_checks) begin
-      if (res_valid && !rst_fab_n) report_error("res_valid high while rst_fab_n is asserted");
+      if (res_valid && fab_low_edges >= 2) report_error("res_valid high while rst_fab_n is asserted");
       if (res_valid && core_low_edges >= 3) report_error("res_valid high while rst_core_n is asserted");
       if (res_valid && core_high_edges >= 1 && core_high_edges <= 2)
         report_error($sformatf("res_valid high at the clk_fab edge %0d after rst_core_n rose", core_high_edges));

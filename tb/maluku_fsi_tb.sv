@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module maluku_fsi_tb;
+module maluku_fsi_tb #(
+  parameter int LANES = 6  // the block's LANES, set with tb/run.sh TB_LANES
+);
 
   import maluku_fsi_scene::*;
 
@@ -10,8 +12,9 @@ module maluku_fsi_tb;
   localparam real ADC_RESET_NS = 150.0;
   localparam real FAB_RESET_NS = 200.0;
   localparam int RESULT_FIFO_DEPTH = 8;
-  localparam int LANE_CYCLES_LEAST = 44 * 1024;
-  localparam int LANE_CYCLES_MOST = 44 * 1040;
+  localparam int PAIR_PASSES = 4 * ((64 + LANES - 1) / LANES);
+  localparam int LANE_CYCLES_LEAST = PAIR_PASSES * 1024;
+  localparam int LANE_CYCLES_MOST = PAIR_PASSES * 1040;
   localparam int RUN_GAP_CYCLES = 40;
   localparam int TRIGGER_CYCLES = 8;
   localparam int AHB_WAIT_LIMIT = 250;
@@ -30,7 +33,7 @@ module maluku_fsi_tb;
   localparam logic [12:0] REG_LANE_CYCLES = 13'h028;
   localparam logic [12:0] REG_RESULT_COUNT = 13'h02C;
   localparam logic [31:0] ID_VALUE = 32'h4653_4901;
-  localparam logic [31:0] CONFIG_VALUE = 32'd6;
+  localparam logic [31:0] CONFIG_VALUE = 32'(LANES);
 
   function automatic logic [12:0] target_address(int target, int laser);
     return 13'h100 + 13'(8 * target + 4 * laser);

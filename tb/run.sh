@@ -14,14 +14,29 @@ top=${TB_TOP:-maluku_fsi_tb}
 bench="tb/maluku_fsi_scene.sv tb/maluku_fsi_tb.sv"
 [ "$top" = maluku_fsi_tb ] || bench="$bench tb/$top.sv"
 # TB_RTL names a folder that stands in for rtl/, such as a changed copy in build/.
+source=${TB_RTL:-rtl}
+
+# TB_LANES=8 builds the block with 8 lanes. The bench may not override the block's parameters,
+# so a copy of the RTL with another LANES default is built, and the bench gets the same LANES.
+lanes=${TB_LANES:-6}
+parameters=()
+if [ "$lanes" != 6 ]; then
+    rm -rf "$build/rtl_lanes"
+    cp -r "$source" "$build/rtl_lanes"
+    sed -i "s/parameter int LANES = 6$/parameter int LANES = $lanes/" "$build/rtl_lanes/maluku_fsi.sv"
+    grep -q "parameter int LANES = $lanes$" "$build/rtl_lanes/maluku_fsi.sv" \
+        || { echo "no LANES default in $source/maluku_fsi.sv"; exit 1; }
+    source=$build/rtl_lanes
+    if [ "$top" = maluku_fsi_tb ]; then parameters=(-GLANES="$lanes"); fi
+fi
 rtl=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1)
-      for f in json.load(open("design.json"))["files"]))' "${TB_RTL:-rtl}")
+      for f in json.load(open("design.json"))["files"]))' "$source")
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 \
-    --top-module "$top" --Mdir "$build/obj" -o bench \
+    --top-module "$top" --Mdir "$build/obj" -o bench "${parameters[@]}" \
     "$models" $rtl $bench > "$build/build.log" 2>&1 \
     || { grep -m5 '%Error' "$build/build.log"; exit 1; }
-make -s -C "$build/obj" -f "V$top.mk" -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 \
+make -s -C "$build/obj" -f "V$top.mk" -j "${TB_JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 \
     || { grep -m5 -i 'error' "$build/build.log"; exit 1; }
 
 # RUNS

@@ -1885,9 +1885,55 @@ module maluku_fsi_tb #(
     finish_case();
   endtask
 
+  // TEST LIST
+  // A run may name several tests separated by commas. Each after the first starts from the three
+  // resets together, with the scene stopped and the results held back until the reset.
+  string test_names [$];
+
+  function automatic void split_test_names();
+    int start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "overload": test_overload();
+      "run_toggle": test_run_toggle();
+      "first_sweep": test_first_sweep();
+      "target_write": test_target_write();
+      "reset_core": test_reset_core();
+      "reset_adc": test_reset_adc();
+      "reset_fab": test_reset_fab();
+      "reset_all": test_reset_all();
+      "cadence": test_cadence();
+      default: fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
+  task automatic restart_bench(string name);
+    set_step($sformatf("%s: the three resets together", name));
+    ready_mode = 2;
+    scene_stop = 1'b1;
+    while (!scene_done) wait_us(1.0);
+    stop_stream();
+    reset_together();
+    stream_restart(0);
+    seed_check = 1'b0;
+    ready_mode = 0;
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    split_test_names();
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", core_period));
     core_offset = 0.5 + $urandom_range(12000) / 1000.0;
@@ -1918,21 +1964,10 @@ module maluku_fsi_tb #(
     join_none
     reset_together();
 
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "backpressure": test_backpressure();
-      "overload": test_overload();
-      "run_toggle": test_run_toggle();
-      "first_sweep": test_first_sweep();
-      "target_write": test_target_write();
-      "reset_core": test_reset_core();
-      "reset_adc": test_reset_adc();
-      "reset_fab": test_reset_fab();
-      "reset_all": test_reset_all();
-      "cadence": test_cadence();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (i > 0) restart_bench(test_names[i]);
+      run_test(test_names[i]);
+    end
 
     if (ahb_most_waits > 0)
       $display("AHB transfers carried out with %0d to %0d wait cycles", ahb_fewest_waits, ahb_most_waits);

@@ -40,14 +40,23 @@ make -s -C "$build/obj" -f "V$top.mk" -j "${TB_JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL
     || { grep -m5 -i 'error' "$build/build.log"; exit 1; }
 
 # RUNS
-# Each run takes its plusargs from design.json. Arguments pick runs by test name.
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-for plusargs in "${runs[@]}"; do
-    test=${plusargs#+test=}
-    test=${test%% *}
-    if [ $# -gt 0 ] && [[ ! " $* " == *" $test "* ]]; then
-        continue
-    fi
+# Each run takes its plusargs from design.json. Arguments pick tests by name, and a test that
+# shares its run with others is then run alone, with the run's other plusargs.
+mapfile -t runs < <(python3 -c '
+import json, sys
+picked = sys.argv[1:]
+for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
+    tests, _, rest = plusargs.partition(" ")
+    names = tests[len("+test="):].split(",")
+    if not picked:
+        print(",".join(names) + "\t" + plusargs)
+    for name in names:
+        if name in picked:
+            print(name + "\t" + " ".join(["+test=" + name] + rest.split()))
+' "$@")
+for run in "${runs[@]}"; do
+    test=${run%%$'\t'*}
+    plusargs=${run#*$'\t'}
     ( "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=13.333 > "$build/logs/$test.log" 2>&1 || true
       verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/logs/$test.log" | tail -1)
       cpu=$(grep -oE 'cpu [0-9.]+ s' "$build/logs/$test.log" | tail -1)

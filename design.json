@@ -46,7 +46,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=backpressure",
+      "+test=backpressure,result_stall",
       "+test=overload",
       "+test=run_toggle",
       "+test=first_sweep +verilator+rand+reset+2",

@@ -129,6 +129,21 @@ Runs
    * - test=cadence
      - every 75/40 cadence phase and both synchronizer latencies with ramp data,
        checked against the model (R1)
+   * - test=result_stall
+     - res_ready held low late in a pair while the next pair waits, so that the
+       lanes release the first set and a third pair fills it behind the stall.
+       After res_ready rises the pairs must leave in fill order and SWEEP_SEQ
+       must advance within 200 us.
+
+Sign-off takes at most twelve runs, so a run can name several tests separated by
+commas (``+test=backpressure,result_stall``). Each test after
+the first starts from the three resets together. ``tb/run.sh NAME`` runs a test
+alone even when it shares a run.
+
+The block's lane count is a parameter, which the testbench must not override.
+``TB_LANES=8 tb/run.sh result_stall`` builds a copy of the RTL with another
+LANES default in the build folder and sets the testbench's own LANES to match, so
+that CONFIG and the LANE_CYCLES limits follow.
 
 In test=reset_core the first_sweep case runs until the second pair gives its first
 result, so every target has completed a pair and holds a set valid bit when
@@ -270,6 +285,15 @@ Cases
        pair, at 600 and at 1,023 points of laser A, before the last pair), a
        trigger while RUN is clear, and a crossing after RUN is set again that
        would complete a spliced pair
+   * - result_stall
+     - 4
+     - 3
+     - 96
+     - 0, 0, 0
+     - two fast pairs that fill both sets, a long segment without a trigger
+       while the lanes work, and a third fast pair that fills set 0 after its
+       release. The stall in test=result_stall moves no set release, because
+       the lanes still finish the first pair.
 
 In run_toggle, laser A of segment 8 holds in the negative half-wave on purpose, so
 that the first sample of segment 10, after RUN is set again, makes a crossing. No

@@ -199,6 +199,19 @@ def run_toggle():
     return scene, (0, 0, 2, 2)
 
 
+def result_stall():
+    # Pairs 0 and 1 fill both sets at once, so pair 1 waits behind pair 0. The
+    # long segment without a trigger lets pair 0 leave the lanes, and pair 2
+    # then fills set 0 again while the testbench holds the results back.
+    bins = spread(24, 29) + spread(37, 28)
+    scene_targets = [targets(bins, k) for k in range(4)]
+    segments = [segment(FAST_TOTAL, fast(), scene_targets[0], FAST_ACTIVE),
+                segment(FAST_TOTAL, fast(1090, 1070), scene_targets[1], FAST_ACTIVE),
+                segment(24000, sweep(900, 880, 22000), scene_targets[2], 22000, trigger=False),
+                segment(FAST_TOTAL, fast(1080, 1100), scene_targets[3], FAST_ACTIVE)]
+    return fsi.Scene(table(bins, [True] * fsi.TARGETS), segments), (0, 0, 0, 3)
+
+
 def stop_bits(scene):
     # The Gray bit that the last ADC FIFO write flips before each RUN clear. The
     # write pointers count every sample taken with RUN set since rst_core_n.
@@ -220,7 +233,8 @@ def stop_bits(scene):
 
 
 CASES = [("workload", workload), ("few_targets", few_targets), ("cadence", cadence),
-         ("first_sweep", first_sweep), ("overload", overload), ("run_toggle", run_toggle)]
+         ("first_sweep", first_sweep), ("overload", overload), ("run_toggle", run_toggle),
+         ("result_stall", result_stall)]
 
 
 # PHASE TUNING

@@ -1381,6 +1381,80 @@ module maluku_fsi_tb #(
     finish_case();
   endtask
 
+  // RESULT STALL
+  // res_ready falls while pair 1 waits behind pair 0, late enough in pair 0 that the lanes still
+  // finish it and release set 0. Pair 2 then fills set 0 before res_ready rises again.
+  localparam int STALL_RESULTS = 22;
+  localparam real STALL_LEAST_US = 300.0;
+
+  task automatic read_lanes_state(output logic [31:0] status, output int pairs_started, output int written);
+    read_word(REG_STATUS, status);
+    read_counter(REG_SWEEP_SEQ, pairs_started);
+    read_counter(REG_RESULT_COUNT, written);
+  endtask
+
+  task automatic wait_lanes_start(int least, real limit_us, real released);
+    logic [31:0] status;
+    int pairs_started;
+    int written;
+    read_lanes_state(status, pairs_started, written);
+    while (pairs_started < least) begin
+      if ($realtime - released > limit_us * 1000.0)
+        fail($sformatf("lanes stopped after the result stall: SWEEP_SEQ %0d, RESULT_COUNT %0d, STATUS 0x%08h %0.0f us after res_ready rose",
+                       pairs_started, written, status, ($realtime - released) / 1000.0));
+      wait_us(5.0);
+      read_lanes_state(status, pairs_started, written);
+    end
+    $display("[%0.3f ns] SWEEP_SEQ %0d, RESULT_COUNT %0d", $realtime, pairs_started, written);
+  endtask
+
+  task automatic test_result_stall();
+    logic [31:0] status;
+    int pairs_started;
+    int written;
+    real held;
+    real released;
+    load_case("result_stall");
+    for (int t = 0; t < 32; t++)
+      if (!target_enabled_in_case(t)) fail($sformatf("result_stall: target %0d is disabled in the case", t));
+    start_case();
+    set_step("result_stall: scene");
+    start_scene();
+
+    // PAIR 1 BEHIND PAIR 0
+    while (adc_segment < 2) wait_us(1.0);
+    expect_word(REG_STATUS, 32'h1D, "STATUS with pair 1 waiting behind pair 0");
+
+    // STALL
+    set_step("result_stall: res_ready held low");
+    while (matched_count < STALL_RESULTS) begin
+      @(posedge clk_fab);
+      if (scene_done) fail($sformatf("result_stall: the scene ended with %0d results", matched_count));
+    end
+    #(FAB_DRIVE);
+    ready_mode = 2;
+    res_ready = 1'b0;
+    held = $realtime;
+
+    // REFILL
+    wait_scene(2000.0);
+    wait_us(2.0);
+    while ($realtime - held < STALL_LEAST_US * 1000.0) wait_us(1.0);
+    read_lanes_state(status, pairs_started, written);
+    if (status[3:0] != 4'hD || pairs_started != 1 || written - received_count != RESULT_FIFO_DEPTH)
+      fail($sformatf("result_stall: no refill of set 0 behind the stall (STATUS 0x%08h, SWEEP_SEQ %0d, %0d results pending)",
+                     status, pairs_started, written - received_count));
+
+    // RELEASE
+    set_step("result_stall: res_ready high again");
+    ready_mode = 0;
+    released = $realtime;
+    $display("[%0.3f ns] res_ready was low for %0.0f us", $realtime, (released - held) / 1000.0);
+    wait_lanes_start(2, 200.0, released);
+    wait_lanes_start(3, 200.0 + LANE_CYCLES_MOST * core_period / 1000.0, released);
+    finish_case();
+  endtask
+
   // MODEL CASES
   task automatic test_overload();
     run_case("overload");
@@ -1914,6 +1988,7 @@ module maluku_fsi_tb #(
       "reset_fab": test_reset_fab();
       "reset_all": test_reset_all();
       "cadence": test_cadence();
+      "result_stall": test_result_stall();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask

@@ -51,7 +51,7 @@
       "+test=run_toggle",
       "+test=first_sweep +verilator+rand+reset+2",
       "+test=target_write",
-      "+test=reset_core",
+      "+test=reset_core,reset_core_wait,reset_core_valid",
       "+test=reset_adc",
       "+test=reset_fab",
       "+test=reset_all",

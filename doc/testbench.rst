@@ -134,6 +134,15 @@ Runs
        lanes release the first set and a third pair fills it behind the stall.
        After res_ready rises the pairs must leave in fill order and SWEEP_SEQ
        must advance within 200 us.
+   * - test=reset_core_wait
+     - a write and a read with the address phase from 3 clk_fab edges before to
+       4 edges after the fall of ``rst_core_n``, after an even and an odd number
+       of accesses since reset. A transfer still waiting for the core side when
+       the reset is seen ends with ERROR, and an OKAY needs at least 4 wait
+       states and, for a read, the register's value.
+   * - test=reset_core_valid
+     - ``rst_core_n`` with 8 results waiting and ``res_ready`` high from edge 1,
+       2 or 3. Results leave only at the first two clk_fab edges after the fall.
 
 Sign-off takes at most twelve runs, so a run can name several tests separated by
 commas (``+test=backpressure,result_stall``). Each test after

@@ -216,12 +216,16 @@ module maluku_fsi_tb #(
   logic fab_hreadyout_q = 1'b1;
   logic fab_hresp_q = 1'b0;
   logic [31:0] fab_hrdata_q = '0;
+  logic fab_res_valid_q = 1'b0;
+  logic fab_res_ready_q = 1'b0;
 
   always @(posedge clk_fab) begin
     fab_hready_q <= ahb_hready;
     fab_hreadyout_q <= ahb_hreadyout;
     fab_hresp_q <= ahb_hresp;
     fab_hrdata_q <= ahb_hrdata;
+    fab_res_valid_q <= res_valid;
+    fab_res_ready_q <= res_ready;
   end
 
   // AHB PROTOCOL CHECKS
@@ -500,7 +504,7 @@ module maluku_fsi_tb #(
   bit seed_check = 1'b0;
   bit target_seen [32];
 
-  int ready_mode = 0;  // 0 always, 1 random, 2 held low
+  int ready_mode = 0;  // 0 always, 1 random, 2 held low, 3 driven by the test
   int ready_percent = 50;
 
   function automatic string result_text(logic [63:0] word);
@@ -604,7 +608,8 @@ module maluku_fsi_tb #(
     end
     if (stream_checks) begin
       if (res_valid && !rst_fab_n) report_error("res_valid high while rst_fab_n is asserted");
-      if (res_valid && core_low_edges >= 3) report_error("res_valid high while rst_core_n is asserted");
+      if (res_valid && core_low_edges >= 3)
+        report_error($sformatf("res_valid high at clk_fab edge %0d after rst_core_n fell", core_low_edges));
       if (res_valid && core_high_edges >= 1 && core_high_edges <= 2)
         report_error($sformatf("res_valid high at the clk_fab edge %0d after rst_core_n rose", core_high_edges));
       if (stall_valid && res_valid && res_data !== stall_data)
@@ -623,6 +628,7 @@ module maluku_fsi_tb #(
       case (ready_mode)
         0: res_ready = 1'b1;
         1: res_ready = ($urandom_range(99) < ready_percent);
+        3: ;
         default: res_ready = 1'b0;
       endcase
     end
@@ -1674,6 +1680,128 @@ module maluku_fsi_tb #(
     seed_check = 1'b0;
   endtask
 
+  // RESET CORE WAIT
+  // rst_core_n falls late ns after clk_fab edge 0 and a transfer has its address phase at edge
+  // offset. Two or three accesses since the last reset leave the bridge toggles at an even or odd
+  // count, and the last read leaves TARGET_A(9) as the bridge's read data.
+  localparam int CORE_ACCESS_LEAST_WAITS = 4;  // fewer than any access to clk_core and back
+
+  task automatic core_reset_transfer(bit odd, bit write, int offset, real late);
+    logic [31:0] data = {1'b1, 15'd0, 16'($urandom)};
+    ahb_request_t request;
+    string what;
+    string kind = write ? "write" : "read";
+    bit error;
+    int waits;
+    logic [31:0] rdata;
+
+    ahb_lock();
+    pulse_core_reset();
+    ahb_unlock();
+    wait_fab_edges(5);
+    write_word(target_address(9, 0), data);
+    if (odd) write_word(target_address(9, 1), {16'd0, data[15:0]});
+    expect_word(target_address(9, 0), data, "TARGET_A(9) before the reset");
+
+    request = write ? transfer(1'b1, target_address(9, 0), ~data) : transfer(1'b0, REG_ID);
+    what = $sformatf("%s 0x%04h at clk_fab edge %0d, rst_core_n falling %0.0f ns after edge 0, %0d accesses since reset",
+                     kind, request.address, offset, late, odd ? 3 : 2);
+    ahb_lock();
+    @(posedge clk_fab);
+    #(FAB_DRIVE);
+    fork
+      begin
+        repeat (4) @(posedge clk_fab);
+        #(late);
+        rst_core_n = 1'b0;
+        #(10 * fab_period);
+        rst_core_n = 1'b1;
+      end
+      begin
+        if (offset > -3) wait_fab_edges(3 + offset);
+        ahb_queue[0] = request;
+        ahb_run(1, 1'b1);
+      end
+    join
+    error = ahb_error[0];
+    waits = ahb_waits[0];
+    rdata = ahb_rdata[0];
+    wait_fab_edges(5);
+    ahb_unlock();
+
+    if (!error) begin
+      if (offset >= 1) report_error($sformatf("%s: OKAY after %0d wait states, expected ERROR", what, waits));
+      else if (waits < CORE_ACCESS_LEAST_WAITS)
+        report_error($sformatf("%s: OKAY after %0d wait states, fewer than a core access takes", what, waits));
+      if (!write && rdata !== ID_VALUE) report_error($sformatf("%s: OKAY with 0x%08h, not ID", what, rdata));
+    end
+  endtask
+
+  task automatic test_reset_core_wait();
+    real lates [3] = '{6.0, 10.0, 14.0};
+    for (int odd = 0; odd < 2; odd++) begin
+      set_step($sformatf("reset_core_wait: transfers around rst_core_n after %0d accesses", 2 + odd));
+      for (int write = 0; write < 2; write++)
+        foreach (lates[i])
+          for (int offset = -3; offset <= 4; offset++) core_reset_transfer(odd[0], write[0], offset, lates[i]);
+    end
+    wait_fab_edges(5);
+    expect_word(REG_ID, ID_VALUE, "ID after the resets");
+  endtask
+
+  // RESET CORE VALID
+  // Results wait with res_valid high as rst_core_n falls late ns after clk_fab edge 0, and
+  // res_ready is high from edge ready_edge on. Results may leave at edges 1 and 2 only.
+  task automatic core_reset_under_results(int ready_edge, real late);
+    int taken = 0;
+    stream_restart(case_results);
+    start_case();
+    set_step($sformatf("reset_core_valid: rst_core_n %0.0f ns after a clk_fab edge, res_ready high from edge %0d",
+                       late, ready_edge));
+    start_scene();
+    wait_matched(4, scene_length_ns() / 1000.0 + 2000.0);
+    hold_ready(RESULT_FIFO_DEPTH, 1000.0);
+
+    ahb_lock();
+    @(posedge clk_fab);
+    #(FAB_DRIVE);
+    if (!res_valid) fail("reset_core_valid: res_valid low with results waiting");
+    ready_mode = 3;
+    res_ready = (ready_edge <= 1);
+    #(late - FAB_DRIVE);
+    rst_core_n = 1'b0;
+    for (int fab_edge = 1; fab_edge <= 10; fab_edge++) begin
+      @(posedge clk_fab);
+      #(FAB_DRIVE);
+      if (fab_res_valid_q && fab_res_ready_q) begin
+        taken++;
+        if (fab_edge >= 3) report_error($sformatf("a result left at clk_fab edge %0d after rst_core_n fell", fab_edge));
+      end
+      res_ready = (fab_edge + 1 >= ready_edge);
+    end
+
+    // Nothing may leave after the reset, so the stream expects no more results.
+    stream_restart(0);
+    #(late - FAB_DRIVE);
+    rst_core_n = 1'b1;
+    ahb_unlock();
+    $display("[%0.3f ns] %0d results left after rst_core_n fell", $realtime, taken);
+    ready_mode = 0;
+    scene_stop = 1'b1;
+    wait_scene(100.0);
+    wait_fab_edges(5);
+    check_counter(REG_RESULT_COUNT, 0, "RESULT_COUNT after rst_core_n");
+  endtask
+
+  task automatic test_reset_core_valid();
+    load_case("cadence");
+    core_reset_under_results(1, 10.0);
+    core_reset_under_results(3, 6.0);
+    core_reset_under_results(2, 14.0);
+    wait_us(5.0);
+    if (received_count != 0) report_error($sformatf("%0d results after the last rst_core_n", received_count));
+  endtask
+
   // RESET ADC
   task automatic test_reset_adc();
     longint first_sample;
@@ -1989,6 +2117,8 @@ module maluku_fsi_tb #(
       "reset_all": test_reset_all();
       "cadence": test_cadence();
       "result_stall": test_result_stall();
+      "reset_core_wait": test_reset_core_wait();
+      "reset_core_valid": test_reset_core_valid();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask

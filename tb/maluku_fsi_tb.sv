@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module maluku_fsi_tb;
+module maluku_fsi_tb #(
+  parameter int LANES = 6  // the block's LANES, set with tb/run.sh TB_LANES
+);
 
   import maluku_fsi_scene::*;
 
@@ -10,8 +12,9 @@ module maluku_fsi_tb;
   localparam real ADC_RESET_NS = 150.0;
   localparam real FAB_RESET_NS = 200.0;
   localparam int RESULT_FIFO_DEPTH = 8;
-  localparam int LANE_CYCLES_LEAST = 44 * 1024;
-  localparam int LANE_CYCLES_MOST = 44 * 1040;
+  localparam int PAIR_PASSES = 4 * ((64 + LANES - 1) / LANES);
+  localparam int LANE_CYCLES_LEAST = PAIR_PASSES * 1024;
+  localparam int LANE_CYCLES_MOST = PAIR_PASSES * 1040;
   localparam int RUN_GAP_CYCLES = 40;
   localparam int TRIGGER_CYCLES = 8;
   localparam int AHB_WAIT_LIMIT = 250;
@@ -30,7 +33,7 @@ module maluku_fsi_tb;
   localparam logic [12:0] REG_LANE_CYCLES = 13'h028;
   localparam logic [12:0] REG_RESULT_COUNT = 13'h02C;
   localparam logic [31:0] ID_VALUE = 32'h4653_4901;
-  localparam logic [31:0] CONFIG_VALUE = 32'd6;
+  localparam logic [31:0] CONFIG_VALUE = 32'(LANES);
 
   function automatic logic [12:0] target_address(int target, int laser);
     return 13'h100 + 13'(8 * target + 4 * laser);
@@ -213,12 +216,16 @@ module maluku_fsi_tb;
   logic fab_hreadyout_q = 1'b1;
   logic fab_hresp_q = 1'b0;
   logic [31:0] fab_hrdata_q = '0;
+  logic fab_res_valid_q = 1'b0;
+  logic fab_res_ready_q = 1'b0;
 
   always @(posedge clk_fab) begin
     fab_hready_q <= ahb_hready;
     fab_hreadyout_q <= ahb_hreadyout;
     fab_hresp_q <= ahb_hresp;
     fab_hrdata_q <= ahb_hrdata;
+    fab_res_valid_q <= res_valid;
+    fab_res_ready_q <= res_ready;
   end
 
   // AHB PROTOCOL CHECKS
@@ -498,7 +505,7 @@ module maluku_fsi_tb;
   bit seed_check = 1'b0;
   bit target_seen [32];
 
-  int ready_mode = 0;  // 0 always, 1 random, 2 held low
+  int ready_mode = 0;  // 0 always, 1 random, 2 held low, 3 driven by the test
   int ready_percent = 50;
 
   function automatic string result_text(logic [63:0] word);
@@ -603,7 +610,8 @@ module maluku_fsi_tb;
     end
     if (stream_checks) begin
       if (res_valid && fab_low_edges >= 2) report_error("res_valid high while rst_fab_n is asserted");
-      if (res_valid && core_low_edges >= 3) report_error("res_valid high while rst_core_n is asserted");
+      if (res_valid && core_low_edges >= 3)
+        report_error($sformatf("res_valid high at clk_fab edge %0d after rst_core_n fell", core_low_edges));
       if (res_valid && core_high_edges >= 1 && core_high_edges <= 2)
         report_error($sformatf("res_valid high at the clk_fab edge %0d after rst_core_n rose", core_high_edges));
       if (stall_valid && res_valid && res_data !== stall_data)
@@ -622,6 +630,7 @@ module maluku_fsi_tb;
       case (ready_mode)
         0: res_ready = 1'b1;
         1: res_ready = ($urandom_range(99) < ready_percent);
+        3: ;
         default: res_ready = 1'b0;
       endcase
     end
@@ -1380,6 +1389,80 @@ module maluku_fsi_tb;
     finish_case();
   endtask
 
+  // RESULT STALL
+  // res_ready falls while pair 1 waits behind pair 0, late enough in pair 0 that the lanes still
+  // finish it and release set 0. Pair 2 then fills set 0 before res_ready rises again.
+  localparam int STALL_RESULTS = 22;
+  localparam real STALL_LEAST_US = 300.0;
+
+  task automatic read_lanes_state(output logic [31:0] status, output int pairs_started, output int written);
+    read_word(REG_STATUS, status);
+    read_counter(REG_SWEEP_SEQ, pairs_started);
+    read_counter(REG_RESULT_COUNT, written);
+  endtask
+
+  task automatic wait_lanes_start(int least, real limit_us, real released);
+    logic [31:0] status;
+    int pairs_started;
+    int written;
+    read_lanes_state(status, pairs_started, written);
+    while (pairs_started < least) begin
+      if ($realtime - released > limit_us * 1000.0)
+        fail($sformatf("lanes stopped after the result stall: SWEEP_SEQ %0d, RESULT_COUNT %0d, STATUS 0x%08h %0.0f us after res_ready rose",
+                       pairs_started, written, status, ($realtime - released) / 1000.0));
+      wait_us(5.0);
+      read_lanes_state(status, pairs_started, written);
+    end
+    $display("[%0.3f ns] SWEEP_SEQ %0d, RESULT_COUNT %0d", $realtime, pairs_started, written);
+  endtask
+
+  task automatic test_result_stall();
+    logic [31:0] status;
+    int pairs_started;
+    int written;
+    real held;
+    real released;
+    load_case("result_stall");
+    for (int t = 0; t < 32; t++)
+      if (!target_enabled_in_case(t)) fail($sformatf("result_stall: target %0d is disabled in the case", t));
+    start_case();
+    set_step("result_stall: scene");
+    start_scene();
+
+    // PAIR 1 BEHIND PAIR 0
+    while (adc_segment < 2) wait_us(1.0);
+    expect_word(REG_STATUS, 32'h1D, "STATUS with pair 1 waiting behind pair 0");
+
+    // STALL
+    set_step("result_stall: res_ready held low");
+    while (matched_count < STALL_RESULTS) begin
+      @(posedge clk_fab);
+      if (scene_done) fail($sformatf("result_stall: the scene ended with %0d results", matched_count));
+    end
+    #(FAB_DRIVE);
+    ready_mode = 2;
+    res_ready = 1'b0;
+    held = $realtime;
+
+    // REFILL
+    wait_scene(2000.0);
+    wait_us(2.0);
+    while ($realtime - held < STALL_LEAST_US * 1000.0) wait_us(1.0);
+    read_lanes_state(status, pairs_started, written);
+    if (status[3:0] != 4'hD || pairs_started != 1 || written - received_count != RESULT_FIFO_DEPTH)
+      fail($sformatf("result_stall: no refill of set 0 behind the stall (STATUS 0x%08h, SWEEP_SEQ %0d, %0d results pending)",
+                     status, pairs_started, written - received_count));
+
+    // RELEASE
+    set_step("result_stall: res_ready high again");
+    ready_mode = 0;
+    released = $realtime;
+    $display("[%0.3f ns] res_ready was low for %0.0f us", $realtime, (released - held) / 1000.0);
+    wait_lanes_start(2, 200.0, released);
+    wait_lanes_start(3, 200.0 + LANE_CYCLES_MOST * core_period / 1000.0, released);
+    finish_case();
+  endtask
+
   // MODEL CASES
   task automatic test_overload();
     run_case("overload");
@@ -1597,6 +1680,128 @@ module maluku_fsi_tb;
     start_scene();
     finish_case();
     seed_check = 1'b0;
+  endtask
+
+  // RESET CORE WAIT
+  // rst_core_n falls late ns after clk_fab edge 0 and a transfer has its address phase at edge
+  // offset. Two or three accesses since the last reset leave the bridge toggles at an even or odd
+  // count, and the last read leaves TARGET_A(9) as the bridge's read data.
+  localparam int CORE_ACCESS_LEAST_WAITS = 4;  // fewer than any access to clk_core and back
+
+  task automatic core_reset_transfer(bit odd, bit write, int offset, real late);
+    logic [31:0] data = {1'b1, 15'd0, 16'($urandom)};
+    ahb_request_t request;
+    string what;
+    string kind = write ? "write" : "read";
+    bit error;
+    int waits;
+    logic [31:0] rdata;
+
+    ahb_lock();
+    pulse_core_reset();
+    ahb_unlock();
+    wait_fab_edges(5);
+    write_word(target_address(9, 0), data);
+    if (odd) write_word(target_address(9, 1), {16'd0, data[15:0]});
+    expect_word(target_address(9, 0), data, "TARGET_A(9) before the reset");
+
+    request = write ? transfer(1'b1, target_address(9, 0), ~data) : transfer(1'b0, REG_ID);
+    what = $sformatf("%s 0x%04h at clk_fab edge %0d, rst_core_n falling %0.0f ns after edge 0, %0d accesses since reset",
+                     kind, request.address, offset, late, odd ? 3 : 2);
+    ahb_lock();
+    @(posedge clk_fab);
+    #(FAB_DRIVE);
+    fork
+      begin
+        repeat (4) @(posedge clk_fab);
+        #(late);
+        rst_core_n = 1'b0;
+        #(10 * fab_period);
+        rst_core_n = 1'b1;
+      end
+      begin
+        if (offset > -3) wait_fab_edges(3 + offset);
+        ahb_queue[0] = request;
+        ahb_run(1, 1'b1);
+      end
+    join
+    error = ahb_error[0];
+    waits = ahb_waits[0];
+    rdata = ahb_rdata[0];
+    wait_fab_edges(5);
+    ahb_unlock();
+
+    if (!error) begin
+      if (offset >= 1) report_error($sformatf("%s: OKAY after %0d wait states, expected ERROR", what, waits));
+      else if (waits < CORE_ACCESS_LEAST_WAITS)
+        report_error($sformatf("%s: OKAY after %0d wait states, fewer than a core access takes", what, waits));
+      if (!write && rdata !== ID_VALUE) report_error($sformatf("%s: OKAY with 0x%08h, not ID", what, rdata));
+    end
+  endtask
+
+  task automatic test_reset_core_wait();
+    real lates [3] = '{6.0, 10.0, 14.0};
+    for (int odd = 0; odd < 2; odd++) begin
+      set_step($sformatf("reset_core_wait: transfers around rst_core_n after %0d accesses", 2 + odd));
+      for (int write = 0; write < 2; write++)
+        foreach (lates[i])
+          for (int offset = -3; offset <= 4; offset++) core_reset_transfer(odd[0], write[0], offset, lates[i]);
+    end
+    wait_fab_edges(5);
+    expect_word(REG_ID, ID_VALUE, "ID after the resets");
+  endtask
+
+  // RESET CORE VALID
+  // Results wait with res_valid high as rst_core_n falls late ns after clk_fab edge 0, and
+  // res_ready is high from edge ready_edge on. Results may leave at edges 1 and 2 only.
+  task automatic core_reset_under_results(int ready_edge, real late);
+    int taken = 0;
+    stream_restart(case_results);
+    start_case();
+    set_step($sformatf("reset_core_valid: rst_core_n %0.0f ns after a clk_fab edge, res_ready high from edge %0d",
+                       late, ready_edge));
+    start_scene();
+    wait_matched(4, scene_length_ns() / 1000.0 + 2000.0);
+    hold_ready(RESULT_FIFO_DEPTH, 1000.0);
+
+    ahb_lock();
+    @(posedge clk_fab);
+    #(FAB_DRIVE);
+    if (!res_valid) fail("reset_core_valid: res_valid low with results waiting");
+    ready_mode = 3;
+    res_ready = (ready_edge <= 1);
+    #(late - FAB_DRIVE);
+    rst_core_n = 1'b0;
+    for (int fab_edge = 1; fab_edge <= 10; fab_edge++) begin
+      @(posedge clk_fab);
+      #(FAB_DRIVE);
+      if (fab_res_valid_q && fab_res_ready_q) begin
+        taken++;
+        if (fab_edge >= 3) report_error($sformatf("a result left at clk_fab edge %0d after rst_core_n fell", fab_edge));
+      end
+      res_ready = (fab_edge + 1 >= ready_edge);
+    end
+
+    // Nothing may leave after the reset, so the stream expects no more results.
+    stream_restart(0);
+    #(late - FAB_DRIVE);
+    rst_core_n = 1'b1;
+    ahb_unlock();
+    $display("[%0.3f ns] %0d results left after rst_core_n fell", $realtime, taken);
+    ready_mode = 0;
+    scene_stop = 1'b1;
+    wait_scene(100.0);
+    wait_fab_edges(5);
+    check_counter(REG_RESULT_COUNT, 0, "RESULT_COUNT after rst_core_n");
+  endtask
+
+  task automatic test_reset_core_valid();
+    load_case("cadence");
+    core_reset_under_results(1, 10.0);
+    core_reset_under_results(3, 6.0);
+    core_reset_under_results(2, 14.0);
+    wait_us(5.0);
+    if (received_count != 0) report_error($sformatf("%0d results after the last rst_core_n", received_count));
   endtask
 
   // RESET ADC
@@ -1884,9 +2089,58 @@ module maluku_fsi_tb;
     finish_case();
   endtask
 
+  // TEST LIST
+  // A run may name several tests separated by commas. Each after the first starts from the three
+  // resets together, with the scene stopped and the results held back until the reset.
+  string test_names [$];
+
+  function automatic void split_test_names();
+    int start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "overload": test_overload();
+      "run_toggle": test_run_toggle();
+      "first_sweep": test_first_sweep();
+      "target_write": test_target_write();
+      "reset_core": test_reset_core();
+      "reset_adc": test_reset_adc();
+      "reset_fab": test_reset_fab();
+      "reset_all": test_reset_all();
+      "cadence": test_cadence();
+      "result_stall": test_result_stall();
+      "reset_core_wait": test_reset_core_wait();
+      "reset_core_valid": test_reset_core_valid();
+      default: fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
+  task automatic restart_bench(string name);
+    set_step($sformatf("%s: the three resets together", name));
+    ready_mode = 2;
+    scene_stop = 1'b1;
+    while (!scene_done) wait_us(1.0);
+    stop_stream();
+    reset_together();
+    stream_restart(0);
+    seed_check = 1'b0;
+    ready_mode = 0;
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    split_test_names();
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", core_period));
     core_offset = 0.5 + $urandom_range(12000) / 1000.0;
@@ -1917,21 +2171,10 @@ module maluku_fsi_tb;
     join_none
     reset_together();
 
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "backpressure": test_backpressure();
-      "overload": test_overload();
-      "run_toggle": test_run_toggle();
-      "first_sweep": test_first_sweep();
-      "target_write": test_target_write();
-      "reset_core": test_reset_core();
-      "reset_adc": test_reset_adc();
-      "reset_fab": test_reset_fab();
-      "reset_all": test_reset_all();
-      "cadence": test_cadence();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (i > 0) restart_bench(test_names[i]);
+      run_test(test_names[i]);
+    end
 
     if (ahb_most_waits > 0)
       $display("AHB transfers carried out with %0d to %0d wait cycles", ahb_fewest_waits, ahb_most_waits);

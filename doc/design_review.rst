@@ -127,8 +127,15 @@ S5 from the second, C1 to C4 from the third and M1 to M13 from the fourth.
        ``res_valid`` and the AHB response in mid-cycle.
      - high
      - Every foreign reset is synchronized on assertion and release and acts as a
-       synchronous clear. ``rst_fab_n`` never reaches the core side of the bridge.
-     - ``test=reset_all``, crossings check
+       synchronous clear. ``rst_fab_n`` reaches the core side of the bridge only as
+       a whole launch or none. The acknowledge and the result FIFO's write
+       pointer, which ``rst_core_n`` clears on the core side, cross into clk_fab
+       through three flops, so a cleared value never arrives before the
+       synchronized reset. A transfer acknowledged on the edge that first sees
+       the reset ends with ERROR, and ``res_valid`` falls with the synchronized
+       reset itself.
+     - ``test=reset_all``, ``test=reset_core_wait``, ``test=reset_core_valid``,
+       ``make fab-reset-gate``, crossings check (synchronizer structure only)
    * - S3
      - A host write to a target while its pair is in the lanes mixes old and new
        centres between lasers, or is overwritten by the tracker's centre update.
@@ -140,9 +147,15 @@ S5 from the second, C1 to C4 from the third and M1 to M13 from the fourth.
      - ``rst_fab_n`` during a host write resets the bridge's held address and data
        while the core side still uses them.
      - high
-     - The held address, data and direction have no reset and change only at the
-       next launch. The fab-side toggle is not reset by ``rst_fab_n``.
-     - ``test=reset_fab``
+     - The held address, data and direction have no reset. They follow the slave
+       while the bridge is idle and stay fixed from a launch until its
+       acknowledge. The fab-side toggle is not reset by ``rst_fab_n`` and is the
+       only flop that samples the launch request, so a launch that the reset cuts
+       is whole or absent. The result FIFO samples ``rst_fab_n`` into the flag
+       that gives ``res_valid`` and the pop, and keeps its read pointer in Gray
+       code alone.
+     - ``test=reset_fab``, ``make fab-reset-gate`` (``rst_fab_n`` inside the
+       setup window of a launch edge and of a pop edge, on a unit-delay netlist)
    * - S5
      - Results flushed by ``rst_fab_n`` with the trk clock off cannot be counted.
      - medium

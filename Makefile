@@ -29,7 +29,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: signoff synth floorplan place trunk scan spares cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
-.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases
+.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases check-sram-pins check-sram-pins-final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -248,6 +248,24 @@ check-floorplan-spare-cases: $(FINAL_DB)
 	grep "FAIL spare_regions: missing trk dff" $(FLOW_DIR)/cases/spare_no_trk_flop.log
 	grep "FAIL spare_keepout: .*spare_lane_01_" $(FLOW_DIR)/cases/spare_in_channel.log
 	grep "FAIL spare_flops: .*stray_flop" $(FLOW_DIR)/cases/spare_stray_flop.log
+
+# SRAM PINS
+# Every address and mask pin of the ten SRAMs against the 0.10 ns of the flow's
+# SRAM view at ss: on the placed layout with the placement estimate, and on the
+# final layout with its own extraction at the max rules. Sign-off holds the
+# same pins to the SDC's 0.75 ns only. The placed layout is the scan stage's,
+# because the place stage leaves the pins to repair's weak buffers and the scan
+# stage puts a buf_8 beside each pin over 0.09 ns.
+SRAM_PINS_STAGE ?= scan
+SRAM_PINS_PLACED := $(FLOW_DIR)/$(SRAM_PINS_STAGE)/$(DESIGN).odb
+SRAM_PIN_CHECK := $(OPENROAD) scripts/check_sram_pins.tcl
+
+check-sram-pins: $(SRAM_PINS_PLACED) $(SRAM_VIEWS)
+	SRAM_PINS_DB=$(SRAM_PINS_PLACED) SRAM_PINS_OUT=build/sram_pins/$(SRAM_PINS_STAGE).txt $(SRAM_PIN_CHECK)
+
+check-sram-pins-final: $(FINAL_DB) $(SRAM_VIEWS) $(VIEWS_OUT)/$(DESIGN)_max.spef
+	SRAM_PINS_DB=$(FINAL_DB) SRAM_PINS_SPEF=$(VIEWS_OUT)/$(DESIGN)_max.spef SRAM_PINS_OUT=build/sram_pins/final.txt \
+	  $(SRAM_PIN_CHECK)
 
 # A four-state run of the RTL from X: no control output may be unknown after
 # reset, and the same run without rst_core_n must fail.

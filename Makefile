@@ -29,7 +29,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: signoff synth floorplan place trunk scan spares cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
-.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases check-sram-pins check-sram-pins-final
+.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases check-sram-pins check-sram-pins-final check-sram-pins-cases
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -266,6 +266,26 @@ check-sram-pins: $(SRAM_PINS_PLACED) $(SRAM_VIEWS)
 check-sram-pins-final: $(FINAL_DB) $(SRAM_VIEWS) $(VIEWS_OUT)/$(DESIGN)_max.spef
 	SRAM_PINS_DB=$(FINAL_DB) SRAM_PINS_SPEF=$(VIEWS_OUT)/$(DESIGN)_max.spef SRAM_PINS_OUT=build/sram_pins/final.txt \
 	  $(SRAM_PIN_CHECK)
+
+# The placed layout with the driver of addr0[3] of u_sram_c1_s0 at the weakest
+# drive of its kind must fail on that pin. A missing database and a SPEF that
+# names a net the layout lacks must stop the check.
+SRAM_PIN_CASES := build/sram_pins/cases
+check-sram-pins-cases: $(SRAM_PINS_PLACED) $(SRAM_VIEWS)
+	@mkdir -p $(SRAM_PIN_CASES)
+	CASE_LAYOUT=$(SRAM_PINS_PLACED) $(OPENROAD) tests/cases/weak_sram_driver.tcl > $(SRAM_PIN_CASES)/weak_driver_case.log 2>&1 \
+	  || (tail -20 $(SRAM_PIN_CASES)/weak_driver_case.log; exit 1)
+	! SRAM_PINS_DB=$(FLOW_DIR)/cases/weak_sram_driver.odb SRAM_PINS_OUT=$(SRAM_PIN_CASES)/weak_driver.txt \
+	  $(SRAM_PIN_CHECK) > $(SRAM_PIN_CASES)/weak_driver.log 2>&1
+	grep "^FAIL u_sweep_buffer.u_sram_c1_s0.u_sram/addr0\[3\] .* ns over 0.10 ns" $(SRAM_PIN_CASES)/weak_driver.log
+	grep "^SRAM PIN CHECK FAILED" $(SRAM_PIN_CASES)/weak_driver.log
+	rm -f $(SRAM_PIN_CASES)/missing.odb
+	! SRAM_PINS_DB=$(SRAM_PIN_CASES)/missing.odb SRAM_PINS_OUT=$(SRAM_PIN_CASES)/missing.txt \
+	  $(SRAM_PIN_CHECK) > $(SRAM_PIN_CASES)/missing.log 2>&1
+	grep "^FAIL cannot read $(SRAM_PIN_CASES)/missing.odb" $(SRAM_PIN_CASES)/missing.log
+	! SRAM_PINS_DB=$(SRAM_PINS_PLACED) SRAM_PINS_SPEF=tests/cases/stray_net.spef SRAM_PINS_OUT=$(SRAM_PIN_CASES)/stray_net.txt \
+	  $(SRAM_PIN_CHECK) > $(SRAM_PIN_CASES)/stray_net.log 2>&1
+	grep "^FAIL tests/cases/stray_net.spef does not read cleanly" $(SRAM_PIN_CASES)/stray_net.log
 
 # A four-state run of the RTL from X: no control output may be unknown after
 # reset, and the same run without rst_core_n must fail.

@@ -45,6 +45,9 @@ step floorplan_bad_input make check-floorplan-cases
 step floorplan_final_bad_input make check-floorplan-final-cases
 step floorplan_final_chains_bad_input make check-floorplan-final-chain-cases
 step floorplan_final_spares_bad_input make check-floorplan-spare-cases
+step sram_pins make check-sram-pins
+step sram_pins_final make check-sram-pins-final
+step sram_pins_bad_input make check-sram-pins-cases
 step clock_report make clock-report
 step clock_report_ff make clock-report-ff
 step clock_report_bad_input make clock-report-cases

@@ -124,7 +124,9 @@ $(FINAL_GDS): $(FINAL_DB) $(SRAM_VIEWS)
 # ECO_BASE names another start for a trial. No stage of the main flow is a
 # prerequisite, so that an ECO never rebuilds the release, and the stage runs
 # whenever it is asked. Extraction and the stream follow the route stage and
-# $(FINAL_GDS), with the technology file made in the DEF's folder.
+# $(FINAL_GDS), with the technology file made in the DEF's folder. The SRAM pin
+# check runs on the max extraction, so that a change that slows an address or
+# mask pin past 0.10 ns stops before the stream.
 .PHONY: eco-metal eco-metal-cases
 
 ECO_NAME ?= $(basename $(notdir $(ECO_CHANGES)))
@@ -134,11 +136,14 @@ ECO_DIR := build/eco/$(ECO_NAME)
 eco-metal:
 	@test -n "$(ECO_CHANGES)" || (echo "ECO_CHANGES names no change list"; exit 1)
 	@mkdir -p $(ECO_DIR)
-	rm -f $(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/$(DESIGN)_*.spef $(ECO_DIR)/eco.txt
+	rm -f $(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/$(DESIGN)_*.spef $(ECO_DIR)/eco.txt \
+	  $(ECO_DIR)/sram_pins.txt
 	ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_metal.tcl \
 	  > $(ECO_DIR)/eco_metal.log 2>&1 || (tail -20 $(ECO_DIR)/eco_metal.log; exit 1)
 	EXTRACT_DB=$(ECO_DIR)/$(DESIGN).odb EXTRACT_RULES=max EXTRACT_OUT=$(ECO_DIR)/$(DESIGN)_max.spef $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_DIR)/extract_max.log 2>&1 || (tail -20 $(ECO_DIR)/extract_max.log; exit 1)
+	SRAM_PINS_DB=$(ECO_DIR)/$(DESIGN).odb SRAM_PINS_SPEF=$(ECO_DIR)/$(DESIGN)_max.spef SRAM_PINS_OUT=$(ECO_DIR)/sram_pins.txt \
+	  $(SRAM_PIN_CHECK) > $(ECO_DIR)/sram_pins.log 2>&1 || (tail -20 $(ECO_DIR)/sram_pins.log; exit 1)
 	EXTRACT_DB=$(ECO_DIR)/$(DESIGN).odb EXTRACT_RULES=min EXTRACT_OUT=$(ECO_DIR)/$(DESIGN)_min.spef $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_DIR)/extract_min.log 2>&1 || (tail -20 $(ECO_DIR)/extract_min.log; exit 1)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

@@ -63,10 +63,10 @@ make eco-metal ECO_CHANGES=eco/NAME.txt
 ```
 
 The stage writes only under `build/eco/NAME/`: the database, DEF, netlists,
-SPEF at the max and min rules and the GDS, streamed as the final stage streams
-the release. `eco.txt` there lists the rerouted nets and the router's markers
-after each run. `ECO_BASE=FILE` starts from another database, for a trial
-before the release exists.
+SPEF at the max and min rules, the SRAM pin report `sram_pins.txt` and the GDS,
+streamed as the final stage streams the release. `eco.txt` there lists the
+rerouted nets and the router's markers after each run. `ECO_BASE=FILE` starts
+from another database, for a trial before the release exists.
 
 The touched nets lose their wires and are routed again with an incremental
 global route and the detailed router. The router is started on a routed
@@ -93,6 +93,12 @@ The stage fails if a marker names a rerouted net, if the router changed any
 other net's wire, if check_antennas finds a violation, or if any cell was added,
 removed or moved. Markers on untouched nets are counted in `eco.txt` and left
 to sign-off's routing check.
+
+Once the layout is extracted at the max rules, `scripts/check_sram_pins.tcl`
+holds every SRAM address and mask pin (addr0, addr1, wmask0) to 0.10 ns at ss
+on that SPEF, and the stage stops before the stream if a pin is over. Sign-off
+holds these pins only to the SDC's 0.75 ns, so a rewired or reloaded address
+net that passes sign-off can still fail here.
 
 The result is judged by `signoff/maluku_fsi_eco.toml`, which adds a `[frozen]`
 check against the release (base layers, pins and outline) to the main

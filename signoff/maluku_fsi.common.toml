@@ -18,7 +18,7 @@ model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0", "*u_sram/wmask0", "*u_sram/addr1"]
-reason = "the SRAM view's 0.04 ns transition limit is met by no routed cell at ss (a buf_16 beside the pin gives 0.049 ns), so these pins are held to the SDC's own limit"
+reason = "the SRAM view's 0.04 ns transition limit is met by no routed cell at ss (a buf_16 beside the pin gives 0.049 ns), so sign-off holds these pins to the SDC's 0.75 ns. The project's own check (scripts/check_sram_pins.tcl) holds them to 0.10 ns at ss on the placed, final and ECO layouts"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

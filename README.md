@@ -179,6 +179,7 @@ ff (`scripts/clock_report.tcl`), the shift simulation through all 12 chains, the
 four-state simulation, the idle-power ratio, the trunk report
 (`scripts/trunk_report.py`), the views' generators and the failing case of each.
 It writes `build/signoff_run.txt`.
+The SRAM pin check (`scripts/check_sram_pins.tcl`) holds the address and mask pins to 0.10 ns at ss on the placed, final and ECO layouts.
 
 It last ran whole in runs/r22, from a clean clone of commit 5683268 in one
 invocation from an empty build folder, in a folder beside the lock so that the

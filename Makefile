@@ -31,7 +31,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: fab-reset-gate fab-reset-gate-cases
 
-.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases
+.PHONY: gpl check-floorplan-chain-cases check-floorplan-final-chain-cases check-floorplan-spare-cases views views-cases check-sram-pins check-sram-pins-final check-sram-pins-cases
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -126,7 +126,9 @@ $(FINAL_GDS): $(FINAL_DB) $(SRAM_VIEWS)
 # ECO_BASE names another start for a trial. No stage of the main flow is a
 # prerequisite, so that an ECO never rebuilds the release, and the stage runs
 # whenever it is asked. Extraction and the stream follow the route stage and
-# $(FINAL_GDS), with the technology file made in the DEF's folder.
+# $(FINAL_GDS), with the technology file made in the DEF's folder. The SRAM pin
+# check runs on the max extraction, so that a change that slows an address or
+# mask pin past 0.10 ns stops before the stream.
 .PHONY: eco-metal eco-metal-cases
 
 ECO_NAME ?= $(basename $(notdir $(ECO_CHANGES)))
@@ -136,11 +138,14 @@ ECO_DIR := build/eco/$(ECO_NAME)
 eco-metal:
 	@test -n "$(ECO_CHANGES)" || (echo "ECO_CHANGES names no change list"; exit 1)
 	@mkdir -p $(ECO_DIR)
-	rm -f $(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/$(DESIGN)_*.spef $(ECO_DIR)/eco.txt
+	rm -f $(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/$(DESIGN)_*.spef $(ECO_DIR)/eco.txt \
+	  $(ECO_DIR)/sram_pins.txt
 	ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_metal.tcl \
 	  > $(ECO_DIR)/eco_metal.log 2>&1 || (tail -20 $(ECO_DIR)/eco_metal.log; exit 1)
 	EXTRACT_DB=$(ECO_DIR)/$(DESIGN).odb EXTRACT_RULES=max EXTRACT_OUT=$(ECO_DIR)/$(DESIGN)_max.spef $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_DIR)/extract_max.log 2>&1 || (tail -20 $(ECO_DIR)/extract_max.log; exit 1)
+	SRAM_PINS_DB=$(ECO_DIR)/$(DESIGN).odb SRAM_PINS_SPEF=$(ECO_DIR)/$(DESIGN)_max.spef SRAM_PINS_OUT=$(ECO_DIR)/sram_pins.txt \
+	  $(SRAM_PIN_CHECK) > $(ECO_DIR)/sram_pins.log 2>&1 || (tail -20 $(ECO_DIR)/sram_pins.log; exit 1)
 	EXTRACT_DB=$(ECO_DIR)/$(DESIGN).odb EXTRACT_RULES=min EXTRACT_OUT=$(ECO_DIR)/$(DESIGN)_min.spef $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_DIR)/extract_min.log 2>&1 || (tail -20 $(ECO_DIR)/extract_min.log; exit 1)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -250,6 +255,44 @@ check-floorplan-spare-cases: $(FINAL_DB)
 	grep "FAIL spare_regions: missing trk dff" $(FLOW_DIR)/cases/spare_no_trk_flop.log
 	grep "FAIL spare_keepout: .*spare_lane_01_" $(FLOW_DIR)/cases/spare_in_channel.log
 	grep "FAIL spare_flops: .*stray_flop" $(FLOW_DIR)/cases/spare_stray_flop.log
+
+# SRAM PINS
+# Every address and mask pin of the ten SRAMs against the 0.10 ns of the flow's
+# SRAM view at ss: on the placed layout with the placement estimate, and on the
+# final layout with its own extraction at the max rules. Sign-off holds the
+# same pins to the SDC's 0.75 ns only. The placed layout is the scan stage's,
+# because the place stage leaves the pins to repair's weak buffers and the scan
+# stage puts a buf_8 beside each pin over 0.09 ns.
+SRAM_PINS_STAGE ?= scan
+SRAM_PINS_PLACED := $(FLOW_DIR)/$(SRAM_PINS_STAGE)/$(DESIGN).odb
+SRAM_PIN_CHECK := $(OPENROAD) scripts/check_sram_pins.tcl
+
+check-sram-pins: $(SRAM_PINS_PLACED) $(SRAM_VIEWS)
+	SRAM_PINS_DB=$(SRAM_PINS_PLACED) SRAM_PINS_OUT=build/sram_pins/$(SRAM_PINS_STAGE).txt $(SRAM_PIN_CHECK)
+
+check-sram-pins-final: $(FINAL_DB) $(SRAM_VIEWS) $(VIEWS_OUT)/$(DESIGN)_max.spef
+	SRAM_PINS_DB=$(FINAL_DB) SRAM_PINS_SPEF=$(VIEWS_OUT)/$(DESIGN)_max.spef SRAM_PINS_OUT=build/sram_pins/final.txt \
+	  $(SRAM_PIN_CHECK)
+
+# The placed layout with the driver of addr0[3] of u_sram_c1_s0 at the weakest
+# drive of its kind must fail on that pin. A missing database and a SPEF that
+# names a net the layout lacks must stop the check.
+SRAM_PIN_CASES := build/sram_pins/cases
+check-sram-pins-cases: $(SRAM_PINS_PLACED) $(SRAM_VIEWS)
+	@mkdir -p $(SRAM_PIN_CASES)
+	CASE_LAYOUT=$(SRAM_PINS_PLACED) $(OPENROAD) tests/cases/weak_sram_driver.tcl > $(SRAM_PIN_CASES)/weak_driver_case.log 2>&1 \
+	  || (tail -20 $(SRAM_PIN_CASES)/weak_driver_case.log; exit 1)
+	! SRAM_PINS_DB=$(FLOW_DIR)/cases/weak_sram_driver.odb SRAM_PINS_OUT=$(SRAM_PIN_CASES)/weak_driver.txt \
+	  $(SRAM_PIN_CHECK) > $(SRAM_PIN_CASES)/weak_driver.log 2>&1
+	grep "^FAIL u_sweep_buffer.u_sram_c1_s0.u_sram/addr0\[3\] .* ns over 0.10 ns" $(SRAM_PIN_CASES)/weak_driver.log
+	grep "^SRAM PIN CHECK FAILED" $(SRAM_PIN_CASES)/weak_driver.log
+	rm -f $(SRAM_PIN_CASES)/missing.odb
+	! SRAM_PINS_DB=$(SRAM_PIN_CASES)/missing.odb SRAM_PINS_OUT=$(SRAM_PIN_CASES)/missing.txt \
+	  $(SRAM_PIN_CHECK) > $(SRAM_PIN_CASES)/missing.log 2>&1
+	grep "^FAIL cannot read $(SRAM_PIN_CASES)/missing.odb" $(SRAM_PIN_CASES)/missing.log
+	! SRAM_PINS_DB=$(SRAM_PINS_PLACED) SRAM_PINS_SPEF=tests/cases/stray_net.spef SRAM_PINS_OUT=$(SRAM_PIN_CASES)/stray_net.txt \
+	  $(SRAM_PIN_CHECK) > $(SRAM_PIN_CASES)/stray_net.log 2>&1
+	grep "^FAIL tests/cases/stray_net.spef does not read cleanly" $(SRAM_PIN_CASES)/stray_net.log
 
 # A four-state run of the RTL from X: no control output may be unknown after
 # reset, and the same run without rst_core_n must fail.

@@ -108,11 +108,12 @@ S5 from the second, C1 to C4 from the third and M1 to M13 from the fourth.
      - ss transition report on the SRAM pins after the scan stage's repair
        (run r05: 0 pins over 0.10 ns, from 134). An SDC cannot hold pins to a
        transition limit (OpenSTA's STA-0100), so sign-off's electrical check holds
-       the 220 pins to the SDC's 0.75 ns and passes them, and the route stage
-       measures them on the final routes against the flow's 0.10 ns
-       (``build/flow/route/sram_pins.txt``). r18 (equal to r17, release 1.0): 0 pins over, worst
-       0.087 ns (r12 before the route stage's ECO: 4 over, up to 0.241 ns).
-       r22 (release 1.1): 0 pins over, worst 0.087 ns
+       the 220 pins to the SDC's 0.75 ns and passes them. The project's SRAM pin
+       check (``make check-sram-pins``, ``make check-sram-pins-final``, and in
+       ``make eco-metal``) fails any pin over 0.10 ns on the scan stage's
+       database, the final layout and an ECO's. r18 (equal to r17, release 1.0):
+       0 pins over, worst 0.087 ns (r12 before the route stage's ECO: 4 over, up
+       to 0.241 ns). r22 (release 1.1): 0 pins over, worst 0.087 ns
    * - S1
      - Laser A and B seeded separately from one target at 179 degrees, with 3
        degrees of drift each way, store -178 and 176, and the average stays half a

@@ -626,8 +626,9 @@ is, and the floorplan check reports the utilization that they give.
   run-time copy of the view asks 0.10 ns of these pins, and repair works to that.
   An SDC cannot set a transition limit on a pin (OpenSTA stops with STA-0100), so
   sign-off holds them to the design-wide 0.75 ns and lists the Liberty figure as a
-  macro pin limit. The flow measures them against 0.10 ns at placement and on the
-  final routes (``sram_pins.txt`` of the place and route stages).
+  macro pin limit. The project's own SRAM pin check (``scripts/check_sram_pins.tcl``)
+  holds them to 0.10 ns at ss on the scan stage's database, on the final layout
+  with its extracted parasitics and after every metal ECO, and fails above it.
 - The lanes form a column east of the stack, with the broadcast register midway
   along its west side between the two read channels.
 - The two history SRAMs stand at the middle of the east edge, the lower one MX and

@@ -267,13 +267,17 @@ lock,design,bench,coverage,mutants`` at commit 05fb5ec:
      - 26 of 30 over all modules, 19 of 20 in control logic
 
 The remaining survivors are listed with their reasons in :doc:`r03_mutants`.
+:doc:`rtl_repairs` gives the same checks on the RTL repaired after release 1.2
+(17 of 17 runs, 99.5% / 99.2%, mutants 86.7% / 95.0%), the cases that fail on
+release 1.2's RTL and the gate-level fabric-reset case.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 05fb5ec, with six zoom lanes, 79,073 cells and
+The RTL was frozen at commit 05fb5ec, with six zoom lanes, 79,073 cells and
 0.523 mm2 of standard cells after synthesis (0.578 mm2 at scan-flop size with
-taps). The outline was fixed from the measured cell area at 45% utilization and
-3:2: a core of 3,419.18 x 2,279.36 um and a die of 3,439.42 x 2,301.12 um, which
-``flow/floorplan.tcl`` holds as constants. An RTL change after this needs a reason from a report,
-a review finding or a failing test.
+taps), and releases 1.0 to 1.2 are built from it. The outline was fixed from the
+measured cell area at 45% utilization and 3:2: a core of 3,419.18 x 2,279.36 um
+and a die of 3,439.42 x 2,301.12 um, which ``flow/floorplan.tcl`` holds as
+constants. The repairs of :doc:`rtl_repairs`, each with a failing test, changed
+``rtl/`` after release 1.2 and are not yet laid out.

@@ -137,7 +137,8 @@ Not done
 * No layout of the repaired RTL has been made, so its timing, the clock report,
   DRC and LVS, the views and the SRAM pin check on its final routes are not
   known. The repairs add a flop to the acknowledge and change the FIFO's read
-  side, and synthesis gave 79,987 cells against 79,160.
+  side. Synthesis in the CI run at ccfffe8 gave 79,819 cells against 79,160, and
+  3.3734 against 3.3707 mm2 of cell area with the SRAMs.
 * The gate-level case models no metastability and no setup window: each flop
   takes its input exactly at the edge. It covers one launch pattern and one pop
   transition (read pointer 7 to 8), and a free-running core clock without the

@@ -50,6 +50,29 @@ layouts missed the clock through the spare flops' clock (r23 at 3.903 ns, r24
 at 3.707 ns; [runs/r23_spares_trial.rst](runs/r23_spares_trial.rst),
 [runs/r24_spares_trial.rst](runs/r24_spares_trial.rst)).
 
+## After release 1.2
+
+The head repairs four defects of the release RTL and makes the SRAM pin bar fail
+when missed ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)):
+
+- The lanes no longer stop for good when a result stall lets a pair end while a
+  new pair refills its set (`test=result_stall`, at 6 and 8 lanes).
+- A transfer waiting for the core side when `rst_core_n` falls ends with ERROR,
+  never OKAY without an access (`test=reset_core_wait`). The acknowledge now
+  crosses through three flops, so every AHB access takes one clk_fab cycle more.
+- `res_valid` is low from the third clk_fab edge after `rst_core_n` falls
+  (`test=reset_core_valid`).
+- `rst_fab_n` asserted inside an edge's setup window can no longer tear the
+  bridge's launch or the result FIFO's read pointer (`make fab-reset-gate`, a
+  gate-level case). `res_valid` is now low from the second clk_fab edge after
+  `rst_fab_n` falls, and a result that leaves at the first is delivered.
+- `scripts/check_sram_pins.tcl` fails any SRAM address or mask pin over 0.10 ns
+  at ss on the scan, final and ECO databases.
+
+These changes are not laid out. The views under `views/`, the picture and every
+layout figure here are release 1.2's, so `make signoff` at the head builds a new
+layout whose views differ from the committed ones until they are renewed.
+
 Release 1.1 closed release 1.0's one missed target at its cause. Balancing had
 put a delay cell on the latest branch of every region, and the trunk's two
 stages cost 1.03 ns to the east gates. One clkbuf_16 span now drives the whole
@@ -123,16 +146,16 @@ Known weaknesses of the release 1.2 layout and its ECO stage:
 
 ## RTL freeze
 
-The RTL is frozen at commit 05fb5ec, the last change to `rtl/` and `design.json`.
-No report since has called for an RTL change. The crossings and structure
-checks pass on the clock-tree database, and equivalence and gate-level
-simulation on the scan database. It measures:
+Releases 1.0 to 1.2 are built from the RTL frozen at commit 05fb5ec. The repairs
+after release 1.2 changed `rtl/`, each for a failing test
+([runs/rtl_repairs.rst](runs/rtl_repairs.rst)), and are not yet laid out. The
+RTL measures:
 
 | figure | value |
 |---|---|
 | zoom lanes | 6 |
-| cells after synthesis | 79,073 in the synthesis log of r01; 79,160 since r11, where register arrays are mapped to flops before the memory passes |
-| standard-cell area after synthesis | 0.523 mm2, 0.578 mm2 at scan-flop size with taps |
+| cells after synthesis | 79,073 in the synthesis log of r01; 79,160 from r11 to r26, where register arrays are mapped to flops before the memory passes; 79,819 at the head (CI run at ccfffe8) |
+| standard-cell area after synthesis | 0.523 mm2, 0.578 mm2 at scan-flop size with taps (05fb5ec) |
 | core, frozen at 45% and 3:2 | 3,419.18 x 2,279.36 um (`flow/floorplan.tcl`, derived in doc/plan.rst) |
 | die | 3,439.42 x 2,301.12 um, 7.915 mm2 |
 
@@ -157,7 +180,8 @@ lock,design,bench,coverage,mutants`, the four-state simulation and the region
 clock bench's failing cases, the flow through global placement (`make gpl`, a
 global placement without the place stage's timing-driven rounds and repair),
 the floorplan check with its chain settings on that database and its failing
-cases, and `signoff run --early` on it. Placement with repair, the trunk timing
+cases, the gate-level fabric-reset case and its failing case, and `signoff run
+--early` on it. Placement with repair, the trunk timing
 and the later stages are left to `make signoff`. CI on a clean checkout with an
 empty HOME passed at c9b94fa in 690 s (11.5 minutes), within the statement's
 aim of 20 minutes. At 9b1471e, on a clean clone here with an empty HOME, the 10
@@ -165,7 +189,9 @@ steps took 11 minutes: 4 for the sign-off function checks, 4 for synthesis,
 floorplan and global placement on eight threads, 2 for the early sign-off run
 and under a minute for the rest. At 5683268 `.ci/run` on a clean clone with an
 empty HOME passed its 11 steps in 13 minutes, beside the first minutes of r22's
-flow.
+flow. At ccfffe8, with the repairs and the fabric-reset gate case and its
+failing case as two more steps, `.ci/run` on a clean clone with an empty HOME
+passed its 13 steps in 27 minutes on seven cores beside r26's flow.
 
 ## Sign-off
 
@@ -176,10 +202,12 @@ hand-off views (`make views`), then runs `signoff run signoff/maluku_fsi.toml`
 beside the project's own checks on the final layout: the floorplan check with
 the scan chains on the placed and the final layout, the clock report at ss and
 ff (`scripts/clock_report.tcl`), the shift simulation through all 12 chains, the
-four-state simulation, the idle-power ratio, the trunk report
-(`scripts/trunk_report.py`), the views' generators and the failing case of each.
-It writes `build/signoff_run.txt`.
-The SRAM pin check (`scripts/check_sram_pins.tcl`) holds the address and mask pins to 0.10 ns at ss on the placed, final and ECO layouts.
+four-state simulation, the gate-level fabric-reset case, the idle-power ratio,
+the trunk report (`scripts/trunk_report.py`), the SRAM pin check
+(`scripts/check_sram_pins.tcl`, 0.10 ns at ss on the scan stage's and the final
+database), the views' generators and the failing case of each. It writes
+`build/signoff_run.txt`. The fabric-reset case and the SRAM pin check joined
+after r26, which ran without them.
 
 It last ran whole in runs/r22, from a clean clone of commit 5683268 in one
 invocation from an empty build folder, in a folder beside the lock so that the

@@ -69,9 +69,10 @@ when missed ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)):
 - `scripts/check_sram_pins.tcl` fails any SRAM address or mask pin over 0.10 ns
   at ss on the scan, final and ECO databases.
 
-These changes are not laid out. The views under `views/`, the picture and every
-layout figure here are release 1.2's, so `make signoff` at the head builds a new
-layout whose views differ from the committed ones until they are renewed.
+These changes are not laid out. The views under `views/`, the picture and the
+layout figures here come from layouts of the release RTL, so `make signoff` at
+the head builds a new layout whose views differ from the committed ones until
+they are renewed.
 
 Release 1.1 closed release 1.0's one missed target at its cause. Balancing had
 put a delay cell on the latest branch of every region, and the trunk's two

@@ -237,6 +237,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 221 before repair (met2 157), 190 after
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.36 to 3.41 ns, 0.599 ns across, ungated flops up to 3.369 ns; latest sink 3.406 ns, 0.094 ns inside 3.5 ns
+   * - :doc:`rtl_repairs` (r27)
+     - 99b9164
+     - global route of the repaired RTL, on three cores beside r26; stopped there, since routing would not have finished in the session
+     - +0.02 (global route, estimated)
+     - 0
+     - repaired at global route
+     - 248 before repair (met2 160, met3 71), 200 after
+     - not routed
+     - 79,819 cells after synthesis
    * - :doc:`eco_release_trial`
      - 88e8adf, change lists on branch eco-trial-1.2
      - metal-only ECO stage on r25's final database: a spare buffer ahead of a flop stopped on a short that the router's first iteration left; a spare NOR2 in place of the core reset synchronizer's tie passed frozen (0 changes), equiv, structure, crossings, routing, antenna, slack and lvs; the missing, used and distant stops each seen

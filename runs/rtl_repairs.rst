@@ -139,6 +139,12 @@ Not done
   known. The repairs add a flop to the acknowledge and change the FIFO's read
   side. Synthesis in the CI run at ccfffe8 gave 79,819 cells against 79,160, and
   3.3734 against 3.3707 mm2 of cell area with the SRAMs.
+* A first flow run of the repaired RTL (r27, commit 99b9164, on three cores
+  beside r26) was stopped after global routing. Its global route overflows in
+  248 gcells (met2 160, met3 71), 200 after repair, against release 1.2's 221
+  (met2 157, met3 46) and 190, and setup at global route is +0.02 ns
+  (estimated) against r26's +0.03 ns. Where the 25 more met3 overflows lie was
+  not looked at. Its later stages were not run.
 * The gate-level case models no metastability and no setup window: each flop
   takes its input exactly at the edge. It covers one launch pattern and one pop
   transition (read pointer 7 to 8), and a free-running core clock without the

@@ -237,6 +237,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 221 before repair (met2 157), 190 after
      - 0 router violations, DRC clean, LVS clean, 0 antenna nets
      - regions 3.36 to 3.41 ns, 0.599 ns across, ungated flops up to 3.369 ns; latest sink 3.406 ns, 0.094 ns inside 3.5 ns
+   * - :doc:`r26_closing`
+     - 5e67ca0
+     - release 1.2: ``make signoff`` from a clean clone in one invocation, SIGNOFF PASS with 31 checks and every own check; ``--release`` on its results passes 31; views and picture equal r25's
+     - +0.386 extracted (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 221 before repair (met2 157), 190 after
+     - 0 router violations, DRC clean, LVS clean, 0 antenna nets
+     - latest sink 3.406 ns, 0.094 ns inside 3.5 ns, 0.599 ns across the regions
    * - :doc:`rtl_repairs` (r27)
      - 99b9164
      - global route of the repaired RTL, on three cores beside r26; stopped there, since routing would not have finished in the session

@@ -11,44 +11,42 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![layout](runs/layout.png)
 
-Release 1.1 is commit 5683268, whose `make signoff` run is r22: from a clean
-clone, in one invocation from an empty build folder, it ended in SIGNOFF PASS
-with 31 checks and every own check passing, and `signoff run --release` on its
-results ended in SIGNOFF PASS with 31 checks as well ([runs/r22_closing.rst](runs/r22_closing.rst),
-[runs/r22_release_summary.txt](runs/r22_release_summary.txt)). Every target of
-the specification is met. The clock report passes: every clk_core sink, the 21
-ungated clock_control flops included, ends at or below 3.338 ns at ss, 0.162 ns
-inside the 3.5 ns limit (3.179 ns without the SDC's 5% late derate), with 0.519
-ns across the regions and the gates at 0.597 to 0.716 ns
-([runs/r22_trunk_report.rst](runs/r22_trunk_report.rst)). signoff/pending is
-empty.
+## Releases
 
-Release 1.2, a base for metal-only ECOs, is built and not yet released. Its
-layout, r25, adds 78 spare-cell clusters (1,160 cells with their ties, 11,156
-um2, 1.70% of the other standard-cell area) off the SRAM channels, 336,778 decap
-cells (about 14.2 nF by a gate-area estimate, 12.3 pF of it beside the clock
-cells), and a metal-only ECO stage (`make eco-metal`, [eco/README.md](eco/README.md);
-[doc/plan.rst](doc/plan.rst), sections "Spare cells" and "Decap and fill").
-On r25's results, sign-off passed 30 checks and failed only record, whose
-excepted endpoints moved from 8,076 to 8,024 (antenna diode pins, no register),
-and `--only exceptions --record` renewed that figure in runs/signoff.csv;
-every own check passed. The views under `views/` are r25's
-([runs/r25_layout.rst](runs/r25_layout.rst)). The clock
-report passes with the least room of any release: the latest clk_core sink
-ends at 3.406 ns, 0.094 ns inside the 3.5 ns limit, and the regions span 0.599
-ns against 0.6 ns. Buf, lane and trk end about 0.07 ns later than in r22: more
-nets run beside and across the trunk, whose capacitance rose from 0.336 to
-0.373 pF, which brings the gates' clock 0.03 to 0.05 ns later, and the trees
-carry the spare flops. The closing `make signoff` from a clean clone and the `--release`
-run have not been made, so release 1.1 is the release until they pass. On r25's
-database the ECO stage put a spare NOR2 in place of a tie cell's output, and
-sign-off's frozen (0 changes to base layers, pins and outline), equiv,
-structure, crossings, routing, antenna, slack and lvs passed on the result; a
-spare buffer ahead of a flop failed in the stage
-([runs/eco_release_trial.rst](runs/eco_release_trial.rst)). The two earlier
-layouts missed the clock through the spare flops' clock (r23 at 3.903 ns, r24
-at 3.707 ns; [runs/r23_spares_trial.rst](runs/r23_spares_trial.rst),
-[runs/r24_spares_trial.rst](runs/r24_spares_trial.rst)).
+Release 1.2, a base for metal-only ECOs, is commit 5e67ca0, whose `make signoff`
+run is r26: from a clean clone, in one invocation from an empty build folder
+beside the lock, it ended in SIGNOFF PASS with 31 checks and every
+own check passing, and `signoff run --release` on its results ended in SIGNOFF
+PASS as well ([runs/r26_closing.rst](runs/r26_closing.rst),
+[runs/r26_release_summary.txt](runs/r26_release_summary.txt)). signoff/pending is
+empty. Its layout adds to release 1.1's:
+
+- 78 spare-cell clusters, 1,160 cells with their ties (11,156 um2, 1.70% of the
+  other standard-cell area), off the SRAM channels;
+- 336,778 decap cells, about 14.2 nF by a gate-area estimate, 12.3 pF of it
+  beside the clock cells;
+- the metal-only ECO stage, `make eco-metal` ([eco/README.md](eco/README.md);
+  [doc/plan.rst](doc/plan.rst), sections "Spare cells" and "Decap and fill").
+
+The clock report passes with the least room of any release. The latest clk_core
+sink ends at 3.406 ns at ss, 0.094 ns inside the 3.5 ns limit, and the
+regions span 0.599 ns against 0.6 ns
+([runs/r26_trunk_report.rst](runs/r26_trunk_report.rst)). More nets run beside
+and across the trunk than in release 1.1, whose capacitance rose from 0.336 to
+0.373 pF, and the trees carry the spare flops
+([runs/r25_layout.rst](runs/r25_layout.rst)). On the same layout the ECO stage
+put a spare NOR2 in place of a tie cell's output, and sign-off's frozen (no
+change to base layers, pins and outline), equiv, structure, crossings, routing,
+antenna, slack and lvs passed on the result. A spare buffer ahead of a flop
+failed in the stage ([runs/eco_release_trial.rst](runs/eco_release_trial.rst)).
+
+Release 1.1 is commit 5683268, whose `make signoff` run is r22
+([runs/r22_closing.rst](runs/r22_closing.rst)). It closed release 1.0's one
+missed target, the 3.5 ns of clk_core insertion, by driving the whole trunk from
+one clkbuf_16 span (runs/r19 to r21). Release 1.0 is commit 627aaf0, whose
+`make signoff` run is r17 and which missed that target in the buf and trk
+regions (3.553 and 3.542 ns); r18 repeated it from a clean clone of fd44629
+([runs/r18_closing.rst](runs/r18_closing.rst)).
 
 ## After release 1.2
 
@@ -74,76 +72,71 @@ layout figures here come from layouts of the release RTL, so `make signoff` at
 the head builds a new layout whose views differ from the committed ones until
 they are renewed.
 
-Release 1.1 closed release 1.0's one missed target at its cause. Balancing had
-put a delay cell on the latest branch of every region, and the trunk's two
-stages cost 1.03 ns to the east gates. One clkbuf_16 span now drives the whole
-trunk, and each branch's chain fills its room below the slowest tree without
-passing it (runs/r19, [doc/plan.rst](doc/plan.rst), section "Insertion budget").
-The route stage's ECO mends signal nets from 0.70 ns (runs/r20, runs/r21). The
-RTL is the same as release 1.0's.
+## Figures
 
-Release 1.0 is commit 627aaf0, whose `make signoff` run is r17. It missed one
-target, the clock report's 3.5 ns of clk_core insertion, in the buf and trk
-regions (3.553 and 3.542 ns). r18 repeated it byte for byte from a clean clone of
-fd44629 and ended in SIGNOFF PASS with 31 checks, and `signoff run --release` on
-its results passed as well ([runs/r18_release_summary.txt](runs/r18_release_summary.txt)).
-
-The picture is the final layout of r22 with its signal wires
-(`scripts/layout_picture.tcl`); it is equal byte for byte to r21's.
-
-The table holds release 1.1's figures, from r22 at commit 5683268 and the
+The table holds release 1.2's figures, from r26 at commit 5e67ca0 and the
 release run on its results; [runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r22 |
-| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r22 |
-| coverage of lines and branches | 90% | 99.5% / 98.9% by the main bench alone | r22 release run |
-| mutants caught (all / control) | 85% of 30 / 70% of 20 | 28 / 20 with the region clock bench; 26 / 19 by the main bench alone | r22, r22 release run |
-| four-state simulation, control outputs unknown after reset | 0 | 0 | r22 |
-| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r22 |
-| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over, worst 0.087 ns on the final routes (`build/flow/route/sram_pins.txt`) | r22 |
-| die area (frozen outline) | 7.900 to 7.930 mm2 | 7.915 mm2 | r22 |
-| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.58% on the final layout, fill left out | r22 |
-| trunk insertion at each gate (ss) | 1.2 ns | 0.597 / 0.702 / 0.716 / 0.716 ns (front, buf, lane, trk), extracted | r22 |
-| clk_core insertion, latest sink (ss) | 3.5 ns | 3.338 / 3.332 / 3.299 / 3.333 ns (front, buf, lane, trk), ungated flops 3.206 ns, extracted; 0.162 ns margin | r22 |
-| skew across the four regions (ss) | 0.6 ns | 0.519 ns, extracted | r22 |
-| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.388 / 0.181 and 1.481 / 0.047 ns, extracted | r22 |
-| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.466 ns, hold +0.046 ns (worst over corners and modes, extracted) | r22 |
-| idle standard-cell power ratio | 15% | 2.56% on the final netlist, extracted at ss | r22 |
-| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.694% (11.1 mV), 126.5 mW in all | r22 |
-| router violations, opens, shorts | 0 | 0 | r22 |
-| antennas (sign-off's check) | 0 nets | 0 | r22 |
-| clock pin slew at tt | 150 ps | 120.6 ps worst (clocks check passes) | r22 |
-| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r22 |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r22 |
-| hand-off views equal to the committed ones | LEF equal, Liberty within 1% | rebuilt passes 4 of 4: the LEF and the three Liberty files that r22 built equal the committed ones byte for byte | r22 |
+| sweep-pair lane time (bench_bin_cycles) | at most 46,000 cycles | 45,065 | r26 |
+| testbench on RTL and on the final netlist | every run passes | 17 of 17 on RTL; gatesim 24 of 24 on the final netlist | r26 |
+| coverage of lines and branches | 90% | 99.5% / 98.9% by the main bench alone | r26 release run |
+| mutants caught (all / control) | 85% of 30 / 70% of 20 | 28 / 20 with the region clock bench; 26 / 19 by the main bench alone | r26, r26 release run |
+| four-state simulation, control outputs unknown after reset | 0 | 0 | r26 |
+| scan chains passing a shift | 12 of 12 | 12 of 12 on the final netlist | r26 |
+| SRAM address and mask pin transition (ss) | 0.10 ns | 0 pins over, worst 0.086 ns on the final routes, at ss with the extracted SPEF (`scripts/check_sram_pins.tcl` of the head on r26's final layout) | r26 |
+| die area (frozen outline) | 7.900 to 7.930 mm2 | 7.915 mm2 | r26 |
+| utilization (cells with taps plus macros, over core) | 45% +/- 1 | 45.67% placed; 46.73% on the final layout, fill and decap left out | r26 |
+| trunk insertion at each gate (ss) | 1.2 ns | 0.642 / 0.733 / 0.757 / 0.757 ns (front, buf, lane, trk), extracted | r26 |
+| clk_core insertion, latest sink (ss) | 3.5 ns | 3.360 / 3.406 / 3.371 / 3.401 ns (front, buf, lane, trk), ungated flops 3.235 to 3.369 ns, extracted; 0.094 ns margin | r26 |
+| skew across the four regions (ss) | 0.6 ns | 0.599 ns, extracted | r26 |
+| clk_adc / clk_fab insertion and skew (ss) | 3.0 / 0.5 ns | 2.389 / 0.232 and 1.508 / 0.067 ns, extracted | r26 |
+| setup and hold, both modes, ss, tt and ff | 0 ns | setup +0.386 ns, hold +0.066 ns (worst over corners and modes, extracted) | r26 |
+| idle standard-cell power ratio | 15% | 2.59% on the final netlist, extracted at ss | r26 |
+| static IR drop per rail (ss, SRAMs at 6 mW) | 3% | 0.696% (11.1 mV), 127.0 mW in all | r26 |
+| router violations, opens, shorts | 0 | 0 | r26 |
+| antennas (sign-off's check) | 0 nets | 0 | r26 |
+| clock pin slew at tt | 150 ps | 121.9 ps worst (clocks check passes) | r26 |
+| slew, capacitance, fanout (sign-off's electrical check) | Liberty and SDC limits | every item passes | r26 |
+| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | r26 |
+| hand-off views equal to the committed ones | LEF equal, Liberty within 1% | rebuilt passes 4 of 4: the LEF and the three Liberty files that r26 built equal the committed ones (r25's) byte for byte | r26 |
 
-Release 1.0's figures (r18 at fd44629) are in [runs/r18_closing.rst](runs/r18_closing.rst).
-r25's figures, the layout meant for release 1.2, are in
-[runs/r25_layout.rst](runs/r25_layout.rst). Where they differ from the table:
-clk_core latest sinks 3.360 / 3.406 / 3.371 / 3.401 ns with 0.094 ns of margin,
-0.599 ns across the regions, gates at 0.642 / 0.733 / 0.757 / 0.757 ns, setup
-+0.386 ns and hold +0.066 ns, 127.0 mW, an idle ratio of 2.59%, 0.696% of IR
-drop, 46.73% utilization on the final layout with fill and decap left out, and
-clock pin slew 121.9 ps at tt.
+The picture is r26's final layout with its signal wires
+(`scripts/layout_picture.tcl`), equal byte for byte to r25's. Release 1.1's
+figures (r22 at 5683268) are in [runs/r22_closing.rst](runs/r22_closing.rst),
+and release 1.0's (r18 at fd44629) in [runs/r18_closing.rst](runs/r18_closing.rst).
 
-Known weaknesses of the release 1.2 layout and its ECO stage:
+## Known weaknesses
+
+Of the release 1.2 layout and its ECO stage:
 
 - The skew across the clk_core regions is 0.599 ns against 0.6 ns. The trunk's
   neighbouring met3 tracks are not kept free, so its load follows the routing
   around it (0.336 pF in r22, 0.373 pF in r25).
-- The ECO stage runs only the router's first iteration. On r25 a change that
-  takes a spare input off its tie net failed on a short that iteration left
+- The ECO stage runs only the router's first iteration. A change that takes a
+  spare input off its tie net failed on a short that iteration left
   ([runs/eco_release_trial.rst](runs/eco_release_trial.rst)), so such a change,
   nearly every real one, is not yet possible in metal alone with this stage.
+  The stage's drc and views were not run on the ECO layout.
 - The buf clock has two spare flops, and buf channel logic is 750 um or more
-  from a spare gate; the spare reach has no bar.
+  from a spare gate. The spare reach has no bar.
 - A used spare flop is not scan-tested.
-- The full global route overflows in 221 gcells (met2 157), against r22's 219
-  (met2 151): 2 more, all inside the sweep SRAM channels and along SRAM edges,
-  where no spare or decap cell lies. The aim of no growth is missed by those 2;
-  detailed routing clears them, as in every release.
+- The full global route overflows in 221 gcells (met2 157), 2 more than r22's,
+  all inside the sweep SRAM channels and along SRAM edges. Detailed routing
+  clears them.
+- Release 1.2's RTL has the four defects that the head repairs.
+
+Of the head:
+
+- The gate-level fabric-reset case takes every flop's input exactly at the edge
+  (no setup window, no metastability), tries one launch pattern and one pop, and
+  tears the launch only with the request toggle's clock ahead of the others.
+- An AHB master that clears HWDATA when HRESETn asserts would still give a mixed
+  write, because the held data take HWDATA at the launch edge.
+- The testbench's bound of 200 us for the lanes to go on after a stall is its
+  own choice, since the specification sets none. The reference model's lane
+  timing is for 6 lanes.
 
 ## RTL freeze
 

@@ -32,10 +32,10 @@ The clock report passes with the least room of any release. The latest clk_core
 sink ends at 3.406 ns at ss, 0.094 ns inside the 3.5 ns limit, and the
 regions span 0.599 ns against 0.6 ns
 ([runs/r26_trunk_report.rst](runs/r26_trunk_report.rst)). More nets run beside
-and across the trunk than in release 1.1, whose capacitance rose from 0.336 to
+and across the trunk than in release 1.1, so its capacitance rose from 0.336 to
 0.373 pF, and the trees carry the spare flops
-([runs/r25_layout.rst](runs/r25_layout.rst)). On the same layout the ECO stage
-put a spare NOR2 in place of a tie cell's output, and sign-off's frozen (no
+([runs/r25_layout.rst](runs/r25_layout.rst)). On r25's database, which r26
+repeats, the ECO stage put a spare NOR2 in place of a tie cell's output, and sign-off's frozen (no
 change to base layers, pins and outline), equiv, structure, crossings, routing,
 antenna, slack and lvs passed on the result. A spare buffer ahead of a flop
 failed in the stage ([runs/eco_release_trial.rst](runs/eco_release_trial.rst)).
@@ -203,17 +203,15 @@ database), the views' generators and the failing case of each. It writes
 `build/signoff_run.txt`. The fabric-reset case and the SRAM pin check joined
 after r26, which ran without them.
 
-It last ran whole in runs/r22, from a clean clone of commit 5683268 in one
+It last ran whole in runs/r26, from a clean clone of commit 5e67ca0 in one
 invocation from an empty build folder, in a folder beside the lock so that the
-lock was compared. Synthesis to GDS took 234 minutes on eight threads (routing
-on twelve), the views 6 minutes, and the sign-off command and the own checks 39
-minutes side by side, 4.7 hours in all on 15 cores. Its log is
-[runs/r22_signoff_run.txt](runs/r22_signoff_run.txt). At these pinned thread
-counts the flow repeats exactly: r18's databases, netlist, views and picture
-equal r17's byte for byte, and r22's views and picture equal r21's.
-With the decap fill of release 1.2 the sign-off command took 52 minutes on
-r25's results, drc 52 of them and lvs 27 ([runs/r25_layout.rst](runs/r25_layout.rst)),
-so `make signoff` takes about 5.2 hours.
+lock was compared. Synthesis to GDS took 352 minutes on eight threads (routing
+on twelve, 220 minutes of it in the route stage), the views 11 minutes, and the
+sign-off command and the own checks 77 minutes side by side, 7.4 hours in all on
+15 cores shared with other work ([runs/r26_signoff_run.txt](runs/r26_signoff_run.txt)).
+r22 took 4.7 hours. At these pinned thread counts the flow repeats exactly:
+r18's databases, netlist, views and picture equal r17's byte for byte, r22's
+views and picture equal r21's, and r26's equal r25's.
 The route stage extracts its own database three times, each time in two
 sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
 measures.

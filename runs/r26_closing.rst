@@ -65,8 +65,8 @@ gatesim passes 24 of 24, coverage is 99.5% of lines and 98.9% of branches, and
 the mutants check catches 28 of 30 and 20 of 20. drc took 77 minutes and lvs
 42, beside the release run.
 
-``signoff run signoff/maluku_fsi.toml --release -j 6 --out
-/var/cache/maluku-fsi/r26-release`` (an output folder outside the clone) on the
+``signoff run signoff/maluku_fsi.toml --release -j 6`` with an output folder of
+its own outside the clone, on the
 same results, in the same clone, started beside it and also ended in SIGNOFF
 PASS with 31 checks passed (``runs/r26_release_summary.txt``). The release bars
 count the main bench alone: mutants 26 of 30 (86.7%) and 19 of 20 (95.0%),

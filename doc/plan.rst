@@ -853,6 +853,26 @@ clkbuf_16 roots beside the stem that drive the long hauls, two clkinv_16 levels 
 clkbuf_16 leaves of at most 24 sinks. The flops of clock_control hang on three
 clkbuf_8 buffers on the trunk, west, in the gap and east.
 
+A mid more than 500 um from its root stands 30% of the way to its taps, so that
+the clkinv_16 rather than the root drives most of the haul. On the 2.9 mm haul
+of the r27 clock-stage database, a mid at 60% left the root 0.48 pF and the mid
+0.72 ns of input slew, and its branch's latest sink came at 3.615 ns on placement
+estimates; at 30% it came at 3.503 ns with 0.39 and 0.63 ns of slew at the mid
+and tap inputs, and at 20% at 3.471 ns with 0.72 ns at the tap, too near the
+0.75 ns limit (``scripts/probe_haul.tcl``, runs/r28_clock_stage). A clkbuf_16
+repeater or a pair of clkinv_16 repeaters on the same haul, tried by hand in
+that session and not kept as a script, made it later (3.705 and 3.519 ns at
+best), since every stage costs more than the wire it shortens.
+
+A sink far from its gate cannot be brought in time by its tree. A region's
+flops more than 2.8 mm (Manhattan) from its gate move as one group, in x,
+towards the gate, until the farthest is 2.8 mm away; their logic stays where
+the placer put it, and the data wires they then need are repaired at the clock
+stage (design repair, then timing repair). In r27 this group was the 64 DROP
+counter flops of u_sweep_control (front), 3.58 mm from the front gate, whose
+branch alone set the balancing target at 3.628 ns. Every other clk_core sink
+lies within 2.1 mm of its gate.
+
 The gates' CLK pins see about 0.6 ns of slew at ss. They are no register clock
 pins, so sign-off's 150 ps at tt does not apply to them, and they are held to the
 SDC's 0.75 ns transition limit. The sdlclkp_4's setup and hold tables are
@@ -866,7 +886,14 @@ branch takes the sum of delay cells that best fills its room below the target
 without passing it, and comes out again only when it ends more than 0.03 ns past
 the target. No chain then makes a region much later than its slowest tree. In T6
 the latest sinks ended 0.024 to 0.039 ns past the target, from that tolerance and
-the legalization after balancing. The trunk flops are balanced the same way. We
+the legalization after balancing. The trunk flops are balanced the same way.
+A root chain moves all of its mids alike, and a root's mids can lie at very
+different distances, so each mid whose earliest sink lies more than 0.40 ns
+before the latest clk_core sink then gets one cell ahead of its input that fills
+its room to 0.02 ns below that sink. A mid's input (clkinv_16) is five times a
+root's, so mids have their own menu (clkbuf_8 0.255, clkbuf_4 0.37, clkbuf_2
+0.49, clkdlybuf4s15_2 0.67 and clkdlybuf4s25_2 0.79 ns at ss, as measured ahead
+of four mids). We
 plan at most 3.35 ns at the latest sink once each region's estimate error of r18 is
 taken off (0.15 ns under the limit), which is 3.41 ns or less on placement
 estimates, and 0.5 ns of skew across the regions, against limits of 3.5 and 0.6

@@ -74,6 +74,60 @@ foreach inst $fab_sinks {
 }
 puts "clk_fab: $fab_moved distant flops moved beside the median clk_fab sink"
 
+# DISTANT REGION FLOPS
+# A region's tree cannot bring a sink that lies far from the gate in time: in
+# r27 the placer put the 64 DROP counter flops of u_sweep_control (front) at
+# x = 2,860 to 3,030 um, 3.58 mm from the front gate at the trunk's west end,
+# and their branch alone set the balancing target at 3.628 ns on placement
+# estimates, against at most 3.33 ns for every other branch of clk_core, so
+# every region was delayed past the 3.5 ns limit. In release 1.2 (r26) the
+# same flops stood 3.04 mm away and set the target at 3.478 ns. The flops of
+# a region more than region_far_um from its gate move as one group, in x,
+# towards the gate, until the farthest is region_far_um away. Their logic stays
+# where the placer put it, and the wire they then need is a data wire, timed
+# and repaired like any other. The limit lies beyond every other clk_core
+# sink (at most 2.10 mm in r27), so only such a group moves.
+set region_far_um 2800.0
+foreach region {front buf lane trk} {
+  set gate [$block findInst u_clock_control.u_cg_$region.u_cell]
+  lassign [$gate getLocation] gx gy
+  set far {}
+  set farthest 0
+  foreach iterm [[$block findNet clock_$region] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$distance > $region_far_um * $dbu} {
+      lappend far $inst
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set shift [expr {$farthest - round($region_far_um * $dbu)}]
+  set east 0
+  foreach inst $far {
+    if {[lindex [$inst getLocation] 0] > $gx} {
+      incr east
+    }
+  }
+  if {$east != 0 && $east != [llength $far]} {
+    error "clock_$region: distant flops lie on both sides of the gate"
+  }
+  set step [expr {$east ? -$shift : $shift}]
+  foreach inst $far {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "clock_%s: %d flops over %.0f um from the gate (farthest %.0f um) moved %.1f um in x" \
+    $region [llength $far] $region_far_um [um $farthest] [um $step]]
+}
+
 # REGION TREES
 # The four clk_core region nets get the stage's own trees (flow/region_trees.tcl)
 # instead of the tree builder's, whose per-pin buffers and six to eight levels
@@ -374,7 +428,8 @@ proc balance {branches tolerance} {
   return $inserted
 }
 
-set inserted [expr {[balance_roots $core_branches 0.02 0.03 0.45 6] + [balance $adc_branches 0.04] + [balance $fab_branches 0.04]}]
+set inserted [expr {[balance_roots $core_branches 0.02 0.03 0.45 6] + [balance_mids $core_branches 0.02 0.03 0.40 3] \
+  + [balance $adc_branches 0.04] + [balance $fab_branches 0.04]}]
 puts "balancing: $inserted delay cells"
 detailed_placement
 global_connect
@@ -396,6 +451,12 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_wns
 report_tns
+# The distant region flops moved above drive and take wires that the place
+# stage's design repair never saw (an xor2_1 on 0.16 pF with 4.9 ns of slew in
+# r28's first trial), so design repair runs again ahead of timing repair.
+repair_design -max_utilization 60
+estimate_parasitics -placement
+report_wns
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 60
 repair_timing -hold -hold_margin 0.05 -max_utilization 60
 detailed_placement

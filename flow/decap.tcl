@@ -24,7 +24,7 @@ proc decap_clock_cells {block} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[regexp {^clk_core_trunk_stage_|^clk_core_flops_buffer_|^u_clock_control\.u_cg_(front|buf|lane|trk)\.u_cell$|^clock_(front|buf|lane|trk)_(stem|root)_} $name]} {
+    if {[regexp {^clk_core_trunk_stage_|^clk_core_flops_buffer_|^u_clock_control\.u_cg_(front|buf|lane|trk)\.u_cell$|^clock_(front|buf|lane|trk)_(stem|root)_|^clock_(front|buf|lane|trk)_mid_[0-9]+_net_delay_} $name]} {
       lappend cells $inst
     } elseif {[$master isSequential] && [string match u_clock_control.* $name] && [$inst findITerm CLK] ne "NULL"} {
       set net [[$inst findITerm CLK] getNet]

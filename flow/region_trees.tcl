@@ -2,7 +2,7 @@
 #
 # Each region net gets a stem buffer beside its gate and four levels below it:
 #   root  clkbuf_16 beside the gate, which drives the long haul itself
-#   mid   clkinv_16, at its taps' centre or, far from the gate, 60% of the way
+#   mid   clkinv_16, at its taps' centre or, far from the gate, 30% of the way
 #   tap   clkinv_16 at its leaves' centre
 #   leaf  clkbuf_16 at its sinks' centre, at most 24 sinks or 0.08 pF
 # Two inverter levels keep the polarity. Groups are halved along their longer
@@ -28,7 +28,7 @@ set tree_limits [dict create \
   mid_count 6 mid_load 0.28 \
   root_count 4 root_load 0.32]
 set tree_far_um 500.0
-set tree_pull 0.6
+set tree_pull 0.3
 
 # An item is {x y cap payload}, x and y in um.
 proc tree_centre {items} {
@@ -66,7 +66,12 @@ proc tree_load {items x y} {
   return [expr {$cap + $::tree_cap_per_um * [tree_steiner $points]}]
 }
 
-# Where a mid goes: its taps' centre, or 60% of the way there from a far root.
+# Where a mid goes: its taps' centre, or 30% of the way there from a far root,
+# so that the clkinv_16 rather than the root drives most of a long haul. At 60%
+# (until r27) the root drove 0.48 pF on the longest haul and the mid took
+# 0.72 ns of input slew; on that haul 30% made the latest sink 0.11 ns earlier,
+# with 0.39 ns of slew at the mid and 0.63 ns at the tap, and 20% left the tap
+# 0.72 ns, too near the 0.75 ns limit (scripts/probe_haul.tcl, runs/r28_clock_stage.rst).
 proc tree_mid_spot {items root_x root_y} {
   lassign [tree_centre $items] x y
   if {abs($x - $root_x) + abs($y - $root_y) > $::tree_far_um} {
@@ -259,7 +264,8 @@ proc build_region_tree {region} {
 
 # BALANCING OF ROOTS
 # A branch is a net whose driver is a root buffer (or a trunk flop buffer). Its
-# delay chain stands between that driver's input and the net above it.
+# delay chain stands between that driver's input and the net above it. The same
+# procedure balances single mids against a given target (balance_mids).
 #
 # The target is the latest sink of the branches without a chain. Those
 # branches cannot be made earlier, so the target is the least insertion that
@@ -368,9 +374,12 @@ proc chain_sums {} {
 set chain_sums [chain_sums]
 
 # The cells of the largest sum that fits the room, shortest first.
-proc chain_fill {room} {
+proc chain_fill {room {sums ""}} {
+  if {$sums eq ""} {
+    set sums $::chain_sums
+  }
   set best {}
-  foreach sum $::chain_sums {
+  foreach sum $sums {
     if {[lindex $sum 0] <= $room} {
       set best [lindex $sum 1]
     }
@@ -378,7 +387,18 @@ proc chain_fill {room} {
   return $best
 }
 
-proc balance_roots {branches guard tolerance window rounds} {
+proc balance_roots {branches guard tolerance window rounds {fixed_target ""} {menu ""}} {
+  set sums ""
+  if {$menu eq ""} {
+    set menu $::chain_menu
+  } else {
+    # A given menu is used one cell at a time.
+    set sums [list [list 0.0 {}]]
+    foreach {cell cell_delay} $menu {
+      lappend sums [list $cell_delay [list $cell]]
+    }
+    set sums [lsort -real -index 0 $sums]
+  }
   set added 0
   set removed 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -398,6 +418,9 @@ proc balance_roots {branches guard tolerance window rounds} {
       set chainless [dict values $latest]
     }
     set target [tcl::mathfunc::max {*}$chainless]
+    if {$fixed_target ne ""} {
+      set target $fixed_target
+    }
     puts [format "balance round %d: target %.3f ns, sinks %.3f to %.3f ns" $round $target \
       [tcl::mathfunc::min {*}[dict values $earliest]] [tcl::mathfunc::max {*}[dict values $latest]]]
     set changed 0
@@ -411,7 +434,7 @@ proc balance_roots {branches guard tolerance window rounds} {
         set cell [string map {sky130_fd_sc_hd__ ""} [[$last getMaster] getName]]
         remove_chain_cell $last
         set cells [lrange $cells 0 end-1]
-        set room [expr {$room + [dict get $::chain_menu $cell]}]
+        set room [expr {$room + [dict get $menu $cell]}]
         incr removed
         incr changed
         puts [format "  %s: %s removed" $name $cell]
@@ -422,10 +445,10 @@ proc balance_roots {branches guard tolerance window rounds} {
       # The room is filled to the guard below the target. A branch whose
       # earliest sink is still outside the window may take the tolerance too,
       # so that it does not widen the skew across the regions.
-      set fill [chain_fill [expr {$room - $guard}]]
+      set fill [chain_fill [expr {$room - $guard}] $sums]
       set low [expr {[dict get $earliest $name] - $room + $target - [dict get $latest $name]}]
       if {[llength $fill] == 0 && $low < $target - $window} {
-        set fill [chain_fill [expr {$room + $tolerance}]]
+        set fill [chain_fill [expr {$room + $tolerance}] $sums]
       }
       if {[llength $cells] + [llength $fill] > 8} {
         error "$name needs more than 8 delay cells"
@@ -447,3 +470,51 @@ proc balance_roots {branches guard tolerance window rounds} {
   puts "balancing of roots: $added delay cells added, $removed removed"
   return $added
 }
+
+# BALANCING OF MIDS
+# A root's mids can lie at very different distances from it, and a root chain
+# moves them all alike. In r28's first clock-stage trial the earliest clk_core
+# sinks were whole mids near a gate (clock_buf_mid_10, 23 sinks at 2.827 to
+# 2.903 ns, and clock_buf_mid_3, 4 sinks at 2.93 ns) in branches whose latest
+# sinks reached 3.35 to 3.40 ns, and the sinks spanned 0.604 ns across the
+# regions on placement estimates against the 0.6 ns limit. Each mid whose
+# earliest sink lies more than the window below the latest clk_core sink of
+# the branches gets a chain ahead of its input, from the same menu, that fills
+# its room to the guard below that latest sink. The chain cells are named after
+# the mid's output net, as a root's are after its root net. A mid's input
+# (clkinv_16, 0.038 pF) is five times a root's, so the root menu's delays are
+# half of what a cell adds there: the second trial's rounds swung past the
+# target and back. A mid takes one cell from its own menu, the delay that each
+# cell added ahead of four mids of the trial's tree database at ss (0.252 to
+# 0.258, 0.367 to 0.374, 0.484 to 0.495, 0.660 to 0.679 and 0.778 to 0.793 ns).
+set mid_chain_menu {clkbuf_8 0.255 clkbuf_4 0.37 clkbuf_2 0.49 clkdlybuf4s15_2 0.67 clkdlybuf4s25_2 0.79}
+proc region_mids {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^clock_(front|buf|lane|trk)_mid_[0-9]+$} [$inst getName]]} {
+      lappend names [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc balance_mids {branches guard tolerance window rounds} {
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach name $branches {
+    set latest [expr {max($latest, [lindex [branch_arrivals [$::block findNet $name]] 2])}]
+  }
+  set early {}
+  foreach name [region_mids] {
+    if {[lindex [branch_arrivals [$::block findNet $name]] 1] < $latest - $window} {
+      lappend early $name
+    }
+  }
+  puts [format "mid balancing: %d mids with a sink more than %.2f ns before the latest sink at %.3f ns" \
+    [llength $early] $window $latest]
+  if {[llength $early] == 0} {
+    return 0
+  }
+  return [balance_roots $early $guard $tolerance $window $rounds $latest $::mid_chain_menu]
+}
+

@@ -860,8 +860,8 @@ of the r27 clock-stage database, a mid at 60% left the root 0.48 pF and the mid
 estimates; at 30% it came at 3.503 ns with 0.39 and 0.63 ns of slew at the mid
 and tap inputs, and at 20% at 3.471 ns with 0.72 ns at the tap, too near the
 0.75 ns limit (``scripts/probe_haul.tcl``, runs/r28_clock_stage). A clkbuf_16
-repeater or a pair of clkinv_16 repeaters on the same haul, tried by hand in
-that session and not kept as a script, made it later (3.705 and 3.519 ns at
+repeater or a pair of clkinv_16 repeaters on the same haul, tried in an
+interactive OpenROAD session whose script was not kept, made it later (3.705 and 3.519 ns at
 best), since every stage costs more than the wire it shortens.
 
 A sink far from its gate cannot be brought in time by its tree. A region's

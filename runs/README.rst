@@ -248,13 +248,22 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - latest sink 3.406 ns, 0.094 ns inside 3.5 ns, 0.599 ns across the regions
    * - :doc:`rtl_repairs` (r27)
      - 99b9164
-     - global route of the repaired RTL, on three cores beside r26; stopped there, since routing would not have finished in the session
+     - global route of the repaired RTL, on three cores beside r26; its route stage was started later and stopped, since the clock report on its global route database failed (clk_core sinks to 3.604 ns against 3.5, :doc:`r28_clock_stage`)
      - +0.02 (global route, estimated)
      - 0
      - repaired at global route
      - 248 before repair (met2 160, met3 71), 200 after
      - not routed
      - 79,819 cells after synthesis
+   * - :doc:`r28_clock_stage` (r28)
+     - 55f1457
+     - clock stage trials T1 to T8 on r27's spares database; T8's global route; route stage stopped in detailed routing before it finished (1,896 violations after iteration 8, r26: 282)
+     - -0.12 (global route, estimated)
+     - -0.12
+     - repaired at global route
+     - 309 before repair (met3 133), 237 after (met3 61)
+     - not routed
+     - clk_core sinks 2.914 to 3.380 ns at global route (estimated), clock report passed there
    * - :doc:`eco_release_trial`
      - 88e8adf, change lists on branch eco-trial-1.2
      - metal-only ECO stage on r25's final database: a spare buffer ahead of a flop stopped on a short that the router's first iteration left; a spare NOR2 in place of the core reset synchronizer's tie passed frozen (0 changes), equiv, structure, crossings, routing, antenna, slack and lvs; the missing, used and distant stops each seen

@@ -143,8 +143,14 @@ Not done
   beside r26) was stopped after global routing. Its global route overflows in
   248 gcells (met2 160, met3 71), 200 after repair, against release 1.2's 221
   (met2 157, met3 46) and 190, and setup at global route is +0.02 ns
-  (estimated) against r26's +0.03 ns. Where the 25 more met3 overflows lie was
-  not looked at. Its later stages were not run.
+  (estimated) against r26's +0.03 ns. Its first gcell congestion report lists 8
+  horizontal overflows (r26: 1), at x = 1,800 to 2,000 um, y = 1,100 to 1,200
+  um, which the repairs removed; after design repair its report
+  counts 159 overflowed gcells against r26's 161. The clock report on its
+  global route database failed (every clk_core region and the ungated flops
+  over 3.5 ns, to 3.604 ns), because the placer had put the DROP counters 3.58
+  mm from the front gate; :doc:`r28_clock_stage` gives the cause and the
+  clock-stage changes, and r28 routes from the changed clock stage.
 * The gate-level case models no metastability and no setup window: each flop
   takes its input exactly at the edge. It covers one launch pattern and one pop
   transition (read pointer 7 to 8), and a free-running core clock without the

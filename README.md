@@ -67,10 +67,24 @@ when missed ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)):
 - `scripts/check_sram_pins.tcl` fails any SRAM address or mask pin over 0.10 ns
   at ss on the scan, final and ECO databases.
 
-These changes are not laid out. The views under `views/`, the picture and the
-layout figures here come from layouts of the release RTL, so `make signoff` at
-the head builds a new layout whose views differ from the committed ones until
+These changes are not laid out yet. The views under `views/`, the picture and
+the layout figures here come from layouts of the release RTL, so `make signoff`
+at the head builds a new layout whose views differ from the committed ones until
 they are renewed.
+
+The first layout of the repaired RTL (r27) would have missed the clk_core
+insertion limit: the placer put the 64 DROP counter flops of u_sweep_control
+3.58 mm from the front gate, their branch set the clock stage's balancing target
+at 3.628 ns, and the clock report on its global route database failed at 3.604
+ns against 3.5 ns. The clock stage now moves a region's flops that lie more than
+2.8 mm from its gate towards it, runs design repair ahead of timing repair,
+stands far mids 30% of the way to their taps and balances early mids with one
+delay cell each ([runs/r28_clock_stage.rst](runs/r28_clock_stage.rst),
+[doc/plan.rst](doc/plan.rst), "Clock trunk"). On r27's spares database the clock
+report then passes at global route, estimated: clk_core sinks at 2.914 to 3.380
+ns, 0.466 ns across the regions (release 1.2 at global route: 2.896 to 3.431 ns,
+0.535 ns). Its route stage (r28) was stopped in detailed routing before it finished and
+has to run again.
 
 ## Figures
 
@@ -128,6 +142,14 @@ Of the release 1.2 layout and its ECO stage:
 - Release 1.2's RTL has the four defects that the head repairs.
 
 Of the head:
+
+- The clock stage moves the DROP counter flops 790 um away from their logic,
+  which adds about 1.6 mm of data wire to each counter bit. Global route after
+  repair overflows in 237 gcells (met3 61) against release 1.2's 190 (met3 16),
+  the worst setup path at global route is one of those counters (-0.12 ns,
+  estimated), and detailed routing converged more slowly than r26's (3,461
+  violations after six iterations against 1,070). Moving the counters' logic with
+  them, or keeping them nearer the front region at placement, was not tried.
 
 - The gate-level fabric-reset case takes every flop's input exactly at the edge
   (no setup window, no metastability), tries one launch pattern and one pop, and
@@ -227,7 +249,7 @@ measures.
 | sim/ | the SRAM's simulation model |
 | constraints/ | one SDC per mode (func, shift) |
 | flow/ | the Tcl flow, one script per stage, driven by the Makefile |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, and two measurement probes of the clock stage (`probe_haul.tcl`, `probe_mid_menu.tcl`) |
 | signoff/ | the sign-off configurations (the block, and a metal-only ECO with its `[frozen]` check), locked limits and open items |
 | eco/ | metal-only ECO change lists and their format |
 | doc/ | specification, interface, integration notes, review table, testbench plan |

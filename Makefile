@@ -18,6 +18,7 @@ GROUTE_DB := $(FLOW_DIR)/groute/$(DESIGN).odb
 SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
 SPARES_DB := $(FLOW_DIR)/spares/$(DESIGN).odb
 CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
+DROUTE_DB := $(FLOW_DIR)/droute/$(DESIGN).odb
 ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
@@ -27,7 +28,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 
-.PHONY: signoff synth floorplan place trunk scan spares cts groute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
+.PHONY: signoff synth floorplan place trunk scan spares cts groute droute route final four-state four-state-cases region-clock-cases shift-sim shift-sim-cases clock-report clock-report-ff clock-report-cases idle-power idle-power-cases trunk-report trunk-report-cases check-floorplan check-floorplan-cases check-floorplan-final-cases signoff-early ci
 
 .PHONY: fab-reset-gate fab-reset-gate-cases
 
@@ -42,6 +43,7 @@ scan: $(SCAN_DB)
 spares: $(SPARES_DB)
 groute: $(GROUTE_DB)
 cts: $(CTS_DB)
+droute: $(DROUTE_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_GDS)
 
@@ -96,7 +98,13 @@ $(GROUTE_DB): $(CTS_DB) flow/setup.tcl flow/groute.tcl flow/trunk_row.tcl flow/c
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || (tail -20 $(@D)/groute.log; exit 1)
 
-$(ROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route.tcl flow/eco.tcl flow/extract.tcl flow/trunk_row.tcl flow/clock_guides.tcl constraints/func.sdc
+# Detailed routing is a stage of its own, so that its hours survive a stop of
+# the route stage's antenna rounds, repair and ECO.
+$(DROUTE_DB): $(GROUTE_DB) flow/setup.tcl flow/route_setup.tcl flow/droute.tcl flow/trunk_row.tcl flow/clock_guides.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/droute.tcl > $(@D)/droute.log 2>&1 || (tail -20 $(@D)/droute.log; exit 1)
+
+$(ROUTE_DB): $(DROUTE_DB) flow/setup.tcl flow/route_setup.tcl flow/route.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 

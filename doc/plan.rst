@@ -847,15 +847,19 @@ estimates with 0.66 ns of slew. The slower edge costs each gate about 0.11 ns, s
 the single span gains about 0.22 ns at every east region (runs/r19).
 
 The clock nets are global-routed alone, in a session of their own, and at the
-route stage, after its first antenna round, those guides replace the full
+detailed route stage, after its first antenna round, those guides replace the full
 route's on the trunk and on every clock net that the full route took more than
 50 um out of its way, so that the detailed router keeps them on direct paths. On the repaired RTL's placement the full route took the
 trunk's east half 450 um south around congestion in the row just west of the
 east gates, and no capacity setting of the row kept it there; it also took long
 trk and lane mid nets up to 970 um round congestion north of the phase history
-SRAMs, which made their sinks the latest of clk_core. The global and route
-stages fail if a trunk net's own guides stray more than 30 um from the row
-(runs/r28).
+SRAMs, which made their sinks the latest of clk_core. The global and detailed
+route stages fail if a trunk net's own guides stray more than 30 um from the row
+(runs/r28). Detailed routing (``flow/droute.tcl``) is a stage of its own, ahead
+of the route stage's antenna rounds, repair and ECO (``flow/route.tcl``), so
+that its three hours survive a stop of the later steps; the route stage reads
+its database back from disk, and its global router takes its routes from the
+guides in it, the clock nets' own guides among them.
 
 The front gate sits at the trunk's start, the buf gate in the gap between the SRAM
 columns, and the lane and trk gates at the stack's east end, about 2.0 mm from the

@@ -1,23 +1,13 @@
-read_db build/flow/groute/maluku_fsi.odb
+# Route stage: antenna rounds, repair on extracted parasitics and the ECO on the
+# detailed route stage's database (flow/droute.tcl), read back from disk.
+read_db build/flow/droute/maluku_fsi.odb
 source flow/setup.tcl
-set_thread_count 12
+source flow/route_setup.tcl
 
 set block [ord::get_db_block]
 set out_dir $flow_dir/route
 file mkdir $out_dir
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters $tie_master -left 1 -right 1
-if {![grt::have_routes]} {
-  error "the global route stage's database holds no routes"
-}
+set route_args [route_args $out_dir]
 
 # Extraction rewrites the wires that it measures, so a database written by
 # this session is extracted in two sessions of their own (flow/extract.tcl,
@@ -48,25 +38,6 @@ proc report_routed {path} {
   tee -append -file $path {report_worst_slack -min}
   tee -append -file $path [list report_check_types -max_slew -max_capacitance -violators -scenes $slow_corner]
   tee -append -file $path {report_check_types -max_slew -violators -scenes tt_025C_1v80}
-}
-
-# The clk_core port and trunk nets are dont_touch so that repair leaves them
-# alone, and odb then refuses a diode on them as well. In r28 the routed
-# clk_core_trunk_0 broke the met3 side-area rule at the buf gate's clock pin
-# (ratio 1,026 against 400) and the stage stopped on ODB-0373. The mark is
-# lifted while antennas are repaired.
-proc repair_antennas_kept {iterations} {
-  set kept {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      lappend kept $net
-    }
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30 -allow_congestion
-  foreach net $kept {
-    $net setDoNotTouch 1
-  }
 }
 
 # Nets without wires are routed with the router's state kept. The router can
@@ -103,42 +74,13 @@ proc route_changes {step} {
   puts "$step: antenna rounds $rounds"
 }
 
-# ANTENNAS
-# The SRAM LEF copy carries gate areas on its inputs, so nets into the SRAMs
-# are repaired as well. One round only: on the r20 layout the second round's
-# reroute stopped the router (GRT-0183, heap underflow in the 3D maze, a known
-# fault of this router version after diode insertion). The antenna rounds after
-# detailed routing repair what the first round leaves.
-repair_antennas_kept 1
-check_placement -verbose
-global_connect
-tee -file $out_dir/antenna_global.txt {check_antennas}
-write_db $out_dir/${design}_antenna.odb
-
-# CLOCK GUIDES
-# The clock nets are routed alone in a session of their own on the database
-# just written, diodes included, and those guides replace the full route's on
-# the trunk and on every clock net that the full route took more than 50 um out
-# of its way (flow/groute.tcl, "CLOCK GUIDES"). The router of this session keeps
-# the full route, so later antenna rounds reroute against the routes it made.
-# The stage fails before detailed routing if the trunk's guides leave its row.
-source flow/trunk_row.tcl
-exec sh -c "CLOCK_DB=$out_dir/${design}_antenna.odb CLOCK_GUIDES=$out_dir/clock_guides.txt\
- openroad -exit -no_init flow/clock_guides.tcl > $out_dir/clock_guides.log 2>&1"
-restore_clock_guides $block $out_dir/clock_guides.txt $out_dir/clock_detours.txt 50.0
-check_trunk_row $block [trunk_row_y $block] 30.0
-write_db $out_dir/${design}_clock_guides.odb
-
-# DETAILED ROUTE
-set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
-  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-write_db $out_dir/${design}_detailed.odb
-
 # ANTENNA ROUNDS
 # The routed wires break the rule on about a hundred nets where the global
 # routes broke it on two, so diodes are added and the router run again in this
-# session until its own check is clean.
+# session until its own check is clean. The global router of this session takes
+# its routes from the guides read with the database, the clock nets' own guides
+# among them, so the reroutes of these rounds start from the guides that the
+# detailed routes follow.
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
   repair_antennas_kept 5
@@ -151,8 +93,7 @@ write_db $out_dir/${design}_unrepaired.odb
 # REPAIR ON EXTRACTED PARASITICS
 # Slew, load and hold are repaired once more on parasitics extracted from the
 # routed wires, and the changed nets are routed again in this session, whose
-# router keeps its state. A router started on a routed database read back from
-# disk began from 6,014 violations and did not converge (runs/r11).
+# router keeps its state.
 read_routed_parasitics $out_dir/${design}_unrepaired.odb routed
 tee -file $out_dir/repair_before.txt {report_worst_slack -max}
 tee -append -file $out_dir/repair_before.txt {report_worst_slack -min}

@@ -273,6 +273,9 @@ sign-off command and the own checks 77 minutes side by side, 7.4 hours in all on
 r22 took 4.7 hours. At these pinned thread counts the flow repeats exactly:
 r18's databases, netlist, views and picture equal r17's byte for byte, r22's
 views and picture equal r21's, and r26's equal r25's.
+Detailed routing is a stage of its own (`make droute`, `flow/droute.tcl`),
+ahead of the route stage's antenna rounds, repair and ECO, which read its
+database back from disk; the route stage ran last as one session (r29).
 The route stage extracts its own database three times, each time in two
 sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
 measures.

@@ -67,7 +67,7 @@ proc route_changes {step} {
   }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
-    repair_antennas_kept 5
+    repair_antennas_kept 1
     detailed_route {*}$route_args
     incr rounds
   }
@@ -81,9 +81,16 @@ proc route_changes {step} {
 # its routes from the guides read with the database, the clock nets' own guides
 # among them, so the reroutes of these rounds start from the guides that the
 # detailed routes follow.
+#
+# Each round inserts diodes in one pass only: on detailed routes the global
+# router warns that repair_antennas should run one iteration (GRT-0121), since
+# every further pass checks the nets it has just stripped of their wires on
+# their global routes and adds diodes to them, and each diode's legalization
+# strips the wires of the nets around it. In r29's one session the first round's
+# four passes (111, 23, 11 and 2 diodes) left 14,254 violations to the router.
 set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas_kept 5
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas_kept 1
   detailed_route {*}$route_args
   incr rounds
 }

@@ -154,7 +154,10 @@ from disk (three threads, one iteration). At 20% of its first iteration it had
 found 0 violations; it was stopped there too. In r11 a router so started had
 begun from 6,014 violations, which is why the route stage runs in one session.
 If the probe's result holds over a whole iteration, the stage can be split
-after detailed routing.
+after detailed routing. That figure shows nothing, however: r30's detailed
+route, started from global routes alone, also reported 0 violations at 10% and
+20% of its first iteration and 15,513 at 30%, since the count grows only as
+batches of the iteration end (runs/r30).
 
 Not done
 --------

@@ -246,7 +246,8 @@ passed its 13 steps in 27 minutes on seven cores beside r26's flow. The
 fabric-reset case's wider sweeps take about two minutes, and its failing case
 about three, on one core each, so both run beside the function checks. At
 20f9d0f `.ci/run` on a clean clone with an empty HOME passed its 13 steps in 32
-minutes on three cores beside r28's route stage.
+minutes on three cores beside r28's route stage. At 9022ad8 it passed its 13
+steps in 22 minutes on six cores beside r30's placement stage.
 
 ## Sign-off
 

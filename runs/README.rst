@@ -273,6 +273,15 @@ clocks. Area is standard-cell area from synthesis, without the SRAMs
      - 309 before repair (met3 133), 237 after (met3 61)
      - 0 router violations on the detailed routes
      - clk_core sinks 2.771 to 3.402 ns on the detailed routes (extracted), 0.631 ns across the regions, failed on the span; 0.539 ns with the ECO's span swaps (timing only)
+   * - :doc:`r30_rebuild` (r30)
+     - 9022ad8
+     - the repaired RTL from an empty build folder; global route bit-identical to r29's; detailed routing as its own stage converged to 0 violations after iteration 28 as in r29 (3 h 16 min); the route stage, reading it back, inserted 515 diodes and stopped on DRT-1231 in its first antenna round
+     - -0.12 (global route, estimated)
+     - -0.12
+     - repaired at global route
+     - 309 before repair (met3 133), 237 after (met3 61)
+     - 0 router violations on the detailed routes, 124 antenna nets
+     - not reported
    * - :doc:`eco_release_trial`
      - 88e8adf, change lists on branch eco-trial-1.2
      - metal-only ECO stage on r25's final database: a spare buffer ahead of a flop stopped on a short that the router's first iteration left; a spare NOR2 in place of the core reset synchronizer's tie passed frozen (0 changes), equiv, structure, crossings, routing, antenna, slack and lvs; the missing, used and distant stops each seen

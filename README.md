@@ -276,7 +276,10 @@ r18's databases, netlist, views and picture equal r17's byte for byte, r22's
 views and picture equal r21's, and r26's equal r25's.
 Detailed routing is a stage of its own (`make droute`, `flow/droute.tcl`),
 ahead of the route stage's antenna rounds, repair and ECO, which read its
-database back from disk; the route stage ran last as one session (r29).
+database back from disk; the route stage ran last as one session (r29). In
+r30 the split route stage stopped in its first antenna round on DRT-1231 (a
+pin without access point), after 515 diodes
+([runs/r30_rebuild.rst](runs/r30_rebuild.rst)), so it has not yet run through.
 The route stage extracts its own database three times, each time in two
 sessions of `flow/extract.tcl`, because extraction rewrites the wires that it
 measures.
